@@ -386,7 +386,8 @@ The bit is 0 (hidden predicted) after reset. A half-quad that enters while the b
 is 0 is tested at the early point, ahead of texturing, and is removed there when no
 fragment passes. A half-quad that enters while the bit is 1 is tested at the late
 point, after filtering, and its depth line is fetched when it enters. A half-quad is
-visible when at least one covered fragment passes. An early test of a visible
+visible when at least one covered fragment passes. A half-quad with no covered
+fragment never changes the bit. An early test of a visible
 half-quad sets the bit with no stall. A late test of a half-quad that is not visible
 stops entry until every half-quad already past entry has been tested, and then
 clears the bit. The bit is kept from span to span. Outcomes are reported in link
