@@ -1,0 +1,295 @@
+Protocol and pipeline models
+============================
+
+Two Murphi models check the parts of the slice where requests meet on one line.
+``model/l2_protocol.m`` holds the messages between the caches, ``l2_port``,
+``fabric_if`` and the L2 with both resets. ``model/depth_pipeline.m`` holds the
+depth pipeline cycle by cycle with its tag, pin and fill tables. Both were written
+and checked before the RTL of these units.
+
+Running the models
+------------------
+
+You run both models with ``make model``, which calls ``model/run.sh``. You can also
+pass one or more model files to the script. It needs the ``rumur`` package. Each
+model is turned into a C verifier, compiled with ``cc -O2 -mcx16`` and run on 2
+threads with a limit of 300 s (``MODEL_LIMIT`` changes it). Results go to
+``build/model/``. A model passes only when its verifier ends with "No error found".
+A rejected model, a compile error, a failed property, a deadlock, a time-out or a
+missing tool makes the script exit with 1. It was seen to fail on a model that
+rumur rejects, on a failed property and a deadlock in broken copies of the models,
+on a time-out and without ``rumur``. A compile error was not tried.
+
+The figures below come from one run of ``model/run.sh`` on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``l2_protocol``
+     - 2,046,838
+     - 11,701,756
+     - 72 s
+     - No error found
+   * - ``depth_pipeline``
+     - 3,229,227
+     - 30,838,599
+     - 127 s
+     - No error found
+
+Deadlock is rumur's stuttering check, which fails on a state in which no rule
+changes the state. Data values are a scalarset of two values, so rumur folds
+states that differ only by a renaming of values.
+
+L2 protocol model
+-----------------
+
+Every component is a set of rules that fire in any order, so any ratio of the two
+clocks and any L2 latency is covered. A message that its receiver does not expect
+in its state stops the check with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - caches
+     - 2 (ids 0 and 1), one entry each, write-back and write-allocate
+   * - lines
+     - 2 per cache, both on the one entry, so 4 in the L2
+   * - outstanding list and replay buffer
+     - 3 entries, reads and write-backs in issue order
+   * - request and response FIFO
+     - 2 beats each
+   * - ``fabric_if``
+     - one port stage, which is the two-beat write buffer or one read
+   * - L2
+     - a memory that takes a write on its last beat, up to 2 reads, answered in order with 2 beats
+   * - resets
+     - up to 2 assertions of either pin in one run, at any point, overlapping or not
+
+Each reset pin asserts every end it resets at once and is released on each end on
+its own. The minimum pulse of 3.75 ns is what makes the assertion reach both ends
+of a FIFO together, so the model asserts them in one step.
+
+The model checks the following:
+
+- every valid cache line holds the last value the core wrote to it,
+- a line that is not dirty in its cache has its newest value in exactly one place
+  outside it: the newest write-back of the line in the replay buffer, else a
+  write-back that ``fabric_if`` finishes after a core reset, else the L2,
+- a fill completes with the line's newest value, so no fill returns stale data
+  after a write-back of the same line,
+- the L2 accepts write-backs in the order of the outstanding list, and a response
+  belongs to the oldest read without a complete response, with its id,
+- no write-back leaves the replay buffer before the L2 holds it, and the count of
+  accepted write-backs never passes a write-back the core did not issue,
+- no deadlock, and from every state a state with no traffic and no reset is
+  reachable (a rumur liveness property).
+
+After a core reset the newest value of a line is what the L2 will hold once the
+write in ``fabric_if``'s buffer has landed, because the core discards its own
+copies. A fabric reset that then drops that write sets it back to the L2's value.
+
+Decisions taken in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are not stated elsewhere and the RTL must follow them.
+
+- The count of accepted write-backs is cleared by either reset, on both ends, like
+  the FIFO pointers. A write-back that ``fabric_if`` finishes after a core reset is
+  not counted. See the first finding.
+- The core retires write-backs one by one in list order as the synchronized count
+  steps, and a fabric reset renumbers every unreported write-back from zero.
+- A read that ``fabric_if`` already offers on ``fab_req`` when a core reset arrives
+  is completed, so an offered beat never changes, and it is counted in the
+  outstanding reads whose responses are dropped.
+- The outstanding-read count of ``fabric_if`` counts a read from the moment it is
+  loaded into the port stage until its last response beat.
+- On a fabric reset the core rewinds its whole list and sends every entry again,
+  and a fill with only its first beat starts over.
+- A write-back that the L2 accepted but that was not yet reported is written a
+  second time with the same data after a fabric reset. The model shows this is
+  harmless: the list keeps its order, so the repeated write stays ahead of every
+  later read and write-back of that line.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The texture cache, which is read-only and adds no ordering case.
+- A second read of the same cache in flight. With one entry a cache has at most one
+  fill, so the limit of four reads a cache is not reached.
+- Gray-code and synchronizer detail. The count reaches the core in single steps
+  with any delay.
+- More than two reset assertions in one run, and data beats with different values
+  inside one write-back. The core writes a whole line.
+
+Findings
+~~~~~~~~
+
+**A write-back finished after a core reset was counted.** When the count of
+accepted write-backs includes the write that ``fabric_if`` finishes after a core
+reset, the core, already out of reset, takes that step as the report for its own
+next write-back. The model stopped with "count never passes an unissued
+write-back" and, with that check removed, with "write-back retired before the L2
+accepted it". A fabric reset at that point loses the line. The fix is the first
+decision above. Testbench case:
+
+1. Fill depth line A, write it, then miss on line B, which shares A's entry, so A
+   is written back and B is read.
+2. Let both beats of A's write-back reach ``fabric_if`` and the L2 take the first.
+3. Assert ``core_rst_n`` for the minimum pulse. The L2 takes the second beat during
+   the reset.
+4. After the reset, read line A again, write it with a new depth and force its
+   write-back by a miss on line B.
+5. Assert ``fabric_rst_n`` before the L2 has taken that write-back.
+6. After both resets, read line A. The L2 must return the new depth.
+
+Depth pipeline model
+--------------------
+
+One rule fires per ``core_clk`` edge and moves every stage. Its choices are whether
+a half-quad arrives on the link (its line and depth) and which pending fill, if
+any, lands at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work in its cycle
+   * - address
+     - none in the model
+   * - lookahead check
+     - first tag port, pin count, starts the eviction or fill on a miss to an unpinned index
+   * - lookahead queue
+     - 2 entries, between the check and entry
+   * - entry
+     - second tag port, SRAM read address; a miss waits here
+   * - texture
+     - 2 stages, late half-quads only, then back to entry as the late point
+   * - read
+     - SRAM data, taken at the edge that ends the entry cycle
+   * - compare
+     - forwarding, bypass, depth test
+   * - result
+     - SRAM write and dirty bit, lands at the edge that ends this cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - depth lines
+     - 3, lines 0 and 1 share entry 0, line 2 is on entry 1
+   * - words
+     - one per line, one depth per word
+   * - half-quads after the link
+     - up to 3
+   * - depth test
+     - function notequal with writes on, so a pass always changes the stored depth
+   * - fill latency
+     - any, fills of the two entries in any order
+
+The model checks the following:
+
+- every test runs in link order and reads the depth that a reference memory,
+  updated by each test in link order, holds for its line,
+- pins equal the number of checked half-quads on each index, no line that a queued
+  or in-flight half-quad checked is replaced before its result, and every SRAM
+  write lands in its own line,
+- an eviction reads the depth that the reference holds, so every write to the line
+  has landed, and a fill returns the L2's copy of that depth,
+- a test that waits at entry waits only for the fill of its own line,
+- a late half-quad is in the texture stages only while the prediction bit is set,
+  so the two test points never want the test pipeline in one cycle,
+- no deadlock.
+
+Decisions taken in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM read at an edge returns the word as it was before any write at that
+  edge. The compare therefore takes, newest first, the result register
+  (forwarding), the write that landed at the last edge, the write that lands at the
+  read's own edge, and only then the SRAM data. The bypass holds two writes. See
+  the second finding.
+- Forwarding and bypass match on the full line address, not on the SRAM address,
+  so they stay correct for any fill latency.
+- A pin is released when the half-quad's result is registered, whether it writes
+  or not. The lookahead check sees the registered pin count.
+- An eviction read of one entry takes every bank, so it waits for a cycle in which
+  entry issues no test read. A test read never waits for an eviction.
+- The prediction bit and the drain flag are sampled at the start of the cycle. A
+  drain ends at the edge after which no late half-quad is left untested.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The second fragment and the other words of a line. One word stands for the word
+  that a half-quad touches.
+- Coverage, other depth functions, depth writes off and configuration packets.
+- The color cache and the blend stage, whose pins and forwarding follow the same
+  rules.
+- Write-backs on the fabric port, which the L2 protocol model covers. An eviction
+  writes the L2 copy at once.
+- Livelock. A liveness property that the pipeline can always drain was tried, and
+  rumur's liveness pass did not finish within the limit, so only deadlock is
+  checked.
+
+Findings
+~~~~~~~~
+
+**The bypass needs two writes.** With only the last write in the bypass, a
+half-quad whose SRAM read falls on the edge where an older write to the same word
+lands reads the old depth. The model stopped with "test read a stale depth".
+Without forwarding, and without pins, it stopped at once as expected. These
+become testbench cases, each on an idle slice with the depth line present, depth
+function notequal or less, and the first half-quad passing:
+
+1. Two half-quads on the same pixels, taken on the link in consecutive cycles
+   (forwarding).
+2. The same, two cycles apart (the write that landed at the last edge).
+3. The same, three cycles apart (the write that lands at the read's own edge).
+4. Two half-quads back to back whose depth lines share one cache entry, both
+   missing. The second must wait at the lookahead check until the first has its
+   result, and both outcomes must match the reference.
+
+**The eviction wait never acts.** A probe that looks for an eviction pending while
+the result register holds a write to the same entry found none. The lookahead
+check sees the registered pin count, so the eviction starts at least one cycle
+after the last write was registered and reads after it landed. The RTL still
+needs the wait, and an assertion on it, if the pin is ever released earlier.
+
+Reachability probes
+-------------------
+
+Each probe is a copy of a model with one extra invariant that a state of interest
+never occurs. It was run by hand and is not part of ``make model``. Every probe
+below found its state, so the checks above do not pass for lack of traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - state found
+   * - ``l2_protocol``
+     - a write-back finishing in ``fabric_if`` after a core reset
+   * - ``l2_protocol``
+     - a response dropped after a core reset
+   * - ``l2_protocol``
+     - a read issued behind a write-back of the same line
+   * - ``l2_protocol``
+     - the fabric pin asserted while the replay buffer holds a write-back whose data the L2 already holds
+   * - ``l2_protocol``
+     - both pins asserted together
+   * - ``depth_pipeline``
+     - a late test waiting at entry for its fill
+   * - ``depth_pipeline``
+     - an eviction pending, and a lookahead check waiting on a pinned index
+   * - ``depth_pipeline``
+     - a drain with late half-quads still in the texture stages
+   * - ``depth_pipeline``
+     - a full lookahead queue
