@@ -18,19 +18,47 @@
     "rtl/l2_port.sv",
     "rtl/fabric_if.sv",
     "rtl/xbus_pipe.sv",
+    "rtl/depth_result_join.sv",
+    "rtl/depth_stage_pipe.sv",
+    "rtl/gray_counter.sv",
+    "rtl/gray_sync.sv",
+    "rtl/tex_lerp.sv",
+    "rtl/tex_wrap.sv",
     "rtl/rop_slice.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fabric_clk", "period_ns": 1.25, "target_ns": 1.25}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rop_slice_tb",
     "files": [],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -38,9 +66,21 @@
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["A pixel pipeline architecture with selective z-test scheme for 3D graphics processors"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A pixel pipeline architecture with selective z-test scheme for 3D graphics processors"
+    ]
+  }
 }
