@@ -524,14 +524,18 @@ Ordering where requests meet
      - reported in link order
    * - reads of different caches
      - answered in request order, the order between caches is free
+   * - a read of a line that another cache writes back
+     - free, and after a fabric reset a reissued read can return the newer data
 
 Sustained workload
 ------------------
 
 The sustained workload measures throughput with misses included. Peak is one
-fragment per lane per cycle, one half-quad per cycle with two lanes. Throughput is
-the number of fragments divided by two times the number of ``core_clk`` cycles from
-the first link transfer to the last outcome, in percent.
+fragment per lane per cycle. The slice is built with one texture, filter and blend
+lane (``LANES`` = 1, chosen at the first synthesis), so peak is one fragment per
+cycle, one half-quad every two cycles. Throughput is the number of fragments
+divided by the number of ``core_clk`` cycles from the first link transfer to the
+last outcome, in percent.
 
 .. list-table::
    :header-rows: 1

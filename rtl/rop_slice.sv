@@ -3,7 +3,7 @@
 module rop_slice
   import rop_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
