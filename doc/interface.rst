@@ -396,11 +396,12 @@ order, whichever point decides them.
 Latency
 ~~~~~~~
 
-``frag_in`` spends two cycles on a half-quad: its address stage and the lookahead
-check. On an idle slice with the depth line present, a half-quad taken at edge 0
-enters the depth unit at edge 2 and its outcome appears on ``frag_result_*`` after
-edge 5. The depth unit therefore gives the outcome 3 cycles after entry. The limit
-is 4 cycles at either test point.
+``frag_in`` spends three cycles on a half-quad: its address stage, the read of the
+depth and color tags, and the lookahead check. On an idle slice with the depth line
+present, a half-quad taken at edge 0 enters the depth unit at edge 3 and its outcome
+appears on ``frag_result_*`` after edge 6. The depth unit therefore gives the outcome
+3 cycles after entry. The limit is 4 cycles at either test point. The lookahead check
+takes at most one half-quad every two cycles, which is the peak rate of one lane.
 
 Texture
 -------
