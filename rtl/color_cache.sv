@@ -91,28 +91,50 @@ module color_cache
   logic [255:0]     evict_beat0;
   logic [255:0]     evict_beat1;
 
-  // Read the first tag port, shared by the check and the flush walk
-  logic [4:0]       port_index;
-  line_addr_t       port_tag;
+  // Lookahead check registers
+  logic             check_answer;
+  logic [4:0]       check_index;
+  line_addr_t       check_line;
+  line_addr_t       check_tag;
+  logic             check_tag_valid;
+  logic             check_dirty;
+  logic             check_unpinned;
+  logic             check_settled;
+
+  // Alternate the read and answer cycles of a check
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_answer <= 1'b0;
+    end else begin
+      check_answer <= color_check_valid & !check_answer;
+    end
+  end
+
+  // Read the entry in the first cycle. A pin taken in the cycle before counts as held,
+  // because its increment lands one cycle after the accept. Replace only a line whose
+  // fill has completed, so no fill lands on the new tag.
+  always_ff @(posedge clk) begin
+    if (color_check_valid & !check_answer) begin
+      check_index <= color_check_index;
+      check_line <= color_check_line;
+      check_tag <= tag[color_check_index];
+      check_tag_valid <= valid[color_check_index];
+      check_dirty <= dirty[color_check_index];
+      check_unpinned <= (pin[color_check_index] == '0) & !(pin_pending & (pin_pending_index == color_check_index));
+      check_settled <= !valid[color_check_index] | filled[color_check_index];
+    end
+  end
+
+  // Answer in the second cycle from the registered entry. Only an unpin or a fill can
+  // change the entry in between, and neither turns a wait into an accept.
   logic             check_hit;
-  logic             pin_free;
-  logic             line_settled;
   logic             replace_ok;
   logic             replace;
 
-  assign port_index = flush_pending ? flush_index : color_check_index;
-  assign port_tag = tag[port_index];
-  assign check_hit = valid[port_index] & (port_tag == color_check_line);
-
-  // Count a pin taken last cycle as held, because its increment lands one cycle late
-  assign pin_free = (pin[port_index] == '0) & !(pin_pending & (pin_pending_index == port_index));
-
-  // Replace only a line whose fill has completed, so no fill lands on the new tag
-  assign line_settled = !valid[port_index] | filled[port_index];
-
-  assign replace_ok = !check_hit & pin_free & line_settled & (job_state == JOB_IDLE) & (fill_count != 3'(OUTSTANDING_READS));
-  assign color_check_accept = color_check_valid & !flush_pending & (check_hit | replace_ok);
-  assign replace = color_check_valid & !flush_pending & replace_ok;
+  assign check_hit = check_tag_valid & (check_tag == check_line);
+  assign replace_ok = !check_hit & check_unpinned & check_settled & (job_state == JOB_IDLE) & (fill_count != 3'(OUTSTANDING_READS));
+  assign color_check_accept = color_check_valid & check_answer & !flush_pending & (check_hit | replace_ok);
+  assign replace = color_check_valid & check_answer & !flush_pending & replace_ok;
 
   // Update pin counts
   always_ff @(posedge clk) begin
@@ -121,7 +143,7 @@ module color_cache
     end else begin
       pin_pending <= color_check_accept;
     end
-    pin_pending_index <= color_check_index;
+    pin_pending_index <= check_index;
   end
 
   always_ff @(posedge clk) begin
@@ -205,9 +227,9 @@ module color_cache
       dirty <= '0;
     end else begin
       if (replace) begin
-        valid[color_check_index] <= 1'b1;
-        filled[color_check_index] <= 1'b0;
-        dirty[color_check_index] <= 1'b0;
+        valid[check_index] <= 1'b1;
+        filled[check_index] <= 1'b0;
+        dirty[check_index] <= 1'b0;
       end
       if (fill_done) begin
         filled[fill_queue[fill_head]] <= 1'b1;
@@ -228,13 +250,13 @@ module color_cache
 
     clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (replace & (color_check_index == 5'(line))),
+      .enable      (replace & (check_index == 5'(line))),
       .test_enable (scan_en),
       .gated_clk   (tag_clock)
     );
 
     always_ff @(posedge tag_clock) begin
-      line_tag <= color_check_line;
+      line_tag <= check_line;
     end
 
     assign tag[line] = line_tag;
@@ -275,11 +297,12 @@ module color_cache
 
   assign request_taken = color_req_valid & color_req_ready;
 
+  // Read the tag under the flush walk on its own port
   always_ff @(posedge clk) begin
     if (job_state == JOB_IDLE) begin
-      job_index <= port_index;
-      job_evict_line <= port_tag;
-      job_read_line <= color_check_line;
+      job_index <= flush_pending ? flush_index : check_index;
+      job_evict_line <= flush_pending ? tag[flush_index] : check_tag;
+      job_read_line <= check_line;
       job_read <= !flush_pending;
     end
   end
@@ -295,7 +318,7 @@ module color_cache
           if (flush_job) begin
             job_state <= JOB_EVICT0;
           end else if (replace) begin
-            job_state <= (valid[port_index] & dirty[port_index]) ? JOB_EVICT0 : JOB_READ;
+            job_state <= (check_tag_valid & check_dirty) ? JOB_EVICT0 : JOB_READ;
           end
         end
         JOB_EVICT0: begin
@@ -427,6 +450,8 @@ module color_cache
         else $error("color unpin of an index without a pin");
       assert (!blend_unpin_valid | (pin[blend_unpin_index] != '0) | (pin_pending & (pin_pending_index == blend_unpin_index)))
         else $error("blend unpin of an index without a pin");
+      assert (!check_answer | color_check_valid & (color_check_index == check_index) & (color_check_line == check_line))
+        else $error("color check request changed before its answer");
     end
   end
 

@@ -96,33 +96,57 @@ module depth_cache
   logic [2:0]          read_word_held;
   logic [63:0]         bank_read_data [BANKS];
 
-  // Read the first tag port for the check or the flush scan
-  logic [5:0]          lookup_index;
-  line_addr_t          lookup_tag;
-  logic                lookup_valid;
-  logic                lookup_dirty;
-  logic                lookup_hit;
-  logic                lookup_unpinned;
+  // Lookahead check registers
+  logic                check_answer;
+  logic [5:0]          check_index;
+  line_addr_t          check_line;
+  line_addr_t          check_tag;
+  logic                check_tag_valid;
+  logic                check_dirty;
+  logic                check_unpinned;
+  logic                pin_pending;
+  logic [5:0]          pin_pending_index;
+
+  // Alternate the read and answer cycles of a check
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_answer <= 1'b0;
+    end else begin
+      check_answer <= depth_check_valid & ~check_answer;
+    end
+  end
+
+  // Read the entry in the first cycle. A pin taken in the cycle before counts as held,
+  // because its increment lands one cycle after the accept.
+  always_ff @(posedge clk) begin
+    if (depth_check_valid & ~check_answer) begin
+      check_index <= depth_check_index;
+      check_line <= depth_check_line;
+      check_tag <= line_tag[depth_check_index];
+      check_tag_valid <= line_valid[depth_check_index];
+      check_dirty <= line_dirty[depth_check_index];
+      check_unpinned <= (pin_count[depth_check_index] == '0) & ~(pin_pending & (pin_pending_index == depth_check_index));
+    end
+  end
+
+  // Answer in the second cycle from the registered entry. Only an unpin or a fill can
+  // change the entry in between, and neither turns a wait into an accept.
+  logic                check_hit;
   logic                engine_free;
   logic                miss_take;
+
+  assign check_hit = check_tag_valid & (check_tag == check_line);
+  assign engine_free = (engine_state == ENGINE_IDLE) & (fill_count != 3'(OUTSTANDING_READS));
+  assign depth_check_accept = depth_check_valid & check_answer & ~flush_active & (check_hit | check_unpinned & engine_free);
+  assign miss_take = depth_check_accept & ~check_hit;
+
+  // Read the entry under the flush scan on its own port
   logic                flush_step;
   logic                flush_evict;
   logic                victim_load;
 
-  assign lookup_index = flush_active ? flush_index : depth_check_index;
-  assign lookup_tag = line_tag[lookup_index];
-  assign lookup_valid = line_valid[lookup_index];
-  assign lookup_dirty = line_dirty[lookup_index];
-  assign lookup_hit = lookup_valid & (lookup_tag == depth_check_line);
-  assign lookup_unpinned = (pin_count[lookup_index] == '0);
-  assign engine_free = (engine_state == ENGINE_IDLE) & (fill_count != 3'(OUTSTANDING_READS));
-
-  // Accept a hit, or a miss on an unpinned entry when a read can be issued
-  assign depth_check_accept = depth_check_valid & ~flush_active & (lookup_hit | lookup_unpinned & engine_free);
-  assign miss_take = depth_check_accept & ~lookup_hit;
-
   assign flush_step = flush_active & ~flush_scan_done & (engine_state == ENGINE_IDLE);
-  assign flush_evict = flush_step & lookup_valid & lookup_dirty;
+  assign flush_evict = flush_step & line_valid[flush_index] & line_dirty[flush_index];
   assign victim_load = miss_take | flush_evict;
 
   // Check line readiness on the second port. A pinned line keeps its tag, so the filled bit alone decides.
@@ -149,9 +173,9 @@ module depth_cache
       line_dirty <= '0;
     end else begin
       if (miss_take) begin
-        line_valid[depth_check_index] <= 1'b1;
-        line_filled[depth_check_index] <= 1'b0;
-        line_dirty[depth_check_index] <= 1'b0;
+        line_valid[check_index] <= 1'b1;
+        line_filled[check_index] <= 1'b0;
+        line_dirty[check_index] <= 1'b0;
       end
       if (flush_evict) begin
         line_dirty[flush_index] <= 1'b0;
@@ -167,18 +191,27 @@ module depth_cache
 
   always_ff @(posedge clk) begin
     if (miss_take) begin
-      line_tag[depth_check_index] <= depth_check_line;
+      line_tag[check_index] <= check_line;
     end
   end
 
-  // Count pins
+  // Count pins one cycle after the accept
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_pending <= 1'b0;
+    end else begin
+      pin_pending <= depth_check_accept;
+    end
+    pin_pending_index <= check_index;
+  end
+
   always_ff @(posedge clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (rst) begin
         pin_count[line] <= '0;
       end else begin
         pin_count[line] <= pin_count[line]
-                         + PIN_BITS'(depth_check_accept && depth_check_index == 6'(line))
+                         + PIN_BITS'(pin_pending && pin_pending_index == 6'(line))
                          - PIN_BITS'(depth_unpin_valid && depth_unpin_index == 6'(line));
       end
     end
@@ -194,7 +227,7 @@ module depth_cache
           if (flush_evict) begin
             engine_state <= ENGINE_ANNOUNCE;
           end else if (miss_take) begin
-            engine_state <= (lookup_valid & lookup_dirty) ? ENGINE_ANNOUNCE : ENGINE_READ;
+            engine_state <= (check_tag_valid & check_dirty) ? ENGINE_ANNOUNCE : ENGINE_READ;
           end
         end
         ENGINE_ANNOUNCE: begin
@@ -239,9 +272,9 @@ module depth_cache
   );
 
   always_ff @(posedge victim_clk) begin
-    victim_tag <= lookup_tag;
-    victim_index <= lookup_index;
-    read_line <= depth_check_line;
+    victim_tag <= flush_active ? line_tag[flush_index] : check_tag;
+    victim_index <= flush_active ? flush_index : check_index;
+    read_line <= check_line;
     read_after_write <= miss_take;
   end
 
@@ -322,7 +355,7 @@ module depth_cache
   );
 
   always_ff @(posedge fill_queue_clk) begin
-    fill_queue[fill_tail] <= depth_check_index;
+    fill_queue[fill_tail] <= check_index;
   end
 
   always_ff @(posedge clk) begin
@@ -382,17 +415,21 @@ module depth_cache
   // Check pin, fill and write-port invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      if (depth_check_accept && !(depth_unpin_valid && depth_unpin_index == depth_check_index)) begin
-        assert (pin_count[depth_check_index] != '1)
-          else $error("depth pin count overflow at entry %0d", depth_check_index);
+      if (pin_pending && !(depth_unpin_valid && depth_unpin_index == pin_pending_index)) begin
+        assert (pin_count[pin_pending_index] != '1)
+          else $error("depth pin count overflow at entry %0d", pin_pending_index);
       end
       if (depth_unpin_valid) begin
-        assert (pin_count[depth_unpin_index] != '0)
+        assert (pin_count[depth_unpin_index] != '0 || (pin_pending && pin_pending_index == depth_unpin_index))
           else $error("depth unpin of unpinned entry %0d", depth_unpin_index);
       end
       if (miss_take) begin
-        assert (!line_valid[depth_check_index] || line_filled[depth_check_index])
-          else $error("depth miss replaces entry %0d with a fill outstanding", depth_check_index);
+        assert (!line_valid[check_index] || line_filled[check_index])
+          else $error("depth miss replaces entry %0d with a fill outstanding", check_index);
+      end
+      if (check_answer) begin
+        assert (depth_check_valid && depth_check_index == check_index && depth_check_line == check_line)
+          else $error("depth check request changed before its answer");
       end
       if (depth_fill_valid) begin
         assert (fill_count != '0)

@@ -288,15 +288,21 @@ module depth_unit
   logic       early_done;
   logic       late_done;
   logic       late_hidden;
-  logic [5:0] late_count_next;
+  logic       late_entry;
+  logic [5:0] late_count_kept;
+  logic [5:0] late_count_entered;
   logic       drain_end;
 
   assign early_done = test3_valid & ~test3.late;
   assign late_done = test3_valid & test3.late;
   // Half-quads with no covered fragment leave the prediction bit alone
   assign late_hidden = late_done & ~visible & (|test3.coverage);
-  assign late_count_next = late_count + 6'(early_take & predict_visible) - 6'(late_done);
-  assign drain_end = (drain_active | late_hidden) & (late_count_next == '0);
+
+  // Form both counts ahead, so the entry handshake only selects one
+  assign late_entry = early_take & predict_visible;
+  assign late_count_kept = late_count - 6'(late_done);
+  assign late_count_entered = late_count + 6'd1 - 6'(late_done);
+  assign drain_end = (drain_active | late_hidden) & (late_entry ? (late_count_entered == '0) : (late_count_kept == '0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,7 +310,7 @@ module depth_unit
       drain_active <= 1'b0;
       late_count <= '0;
     end else begin
-      late_count <= late_count_next;
+      late_count <= late_entry ? late_count_entered : late_count_kept;
       if (drain_end) begin
         predict_visible <= 1'b0;
         drain_active <= 1'b0;

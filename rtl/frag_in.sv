@@ -62,7 +62,14 @@ module frag_in
   logic [255:0] spare_data;
   logic         main_open;
 
-  // Address stage result, held for the lookahead check
+  // Two check slots filled in turn by the address stage
+  half_quad_t slot_hq [2];
+  logic [1:0] slot_valid;
+  logic       slot_fill;
+  logic       slot_check;
+  logic       slot_load;
+
+  // Half-quad under the lookahead check
   logic       check_valid;
   half_quad_t check_hq;
   logic       depth_done;
@@ -105,9 +112,11 @@ module frag_in
   assign main_is_config = (main_data[255:254] == KIND_CONFIG);
 
   // Apply a configuration packet once every older half-quad has left
-  assign config_apply = main_valid & main_is_config & (in_flight == '0) & ~check_valid & queue_empty & (flush_state == FLUSH_IDLE);
+  assign config_apply = main_valid & main_is_config & (in_flight == '0) & (slot_valid == '0) & queue_empty & (flush_state == FLUSH_IDLE);
 
-  assign main_open = ~main_valid | (main_is_config ? config_apply : (~check_valid | check_leave));
+  // Move a half-quad on only into a free slot, so no wide register waits for the check result
+  assign slot_load = main_valid & ~main_is_config & ~slot_valid[slot_fill];
+  assign main_open = ~main_valid | (main_is_config ? config_apply : ~slot_valid[slot_fill]);
 
   // Take link beats. Ready comes from a register and is forced low in reset.
   assign frag_ready = link_ready & ~rst;
@@ -139,7 +148,9 @@ module frag_in
     end
   end
 
-  // Form tile, line address, index and word
+  // Form tile, row address, index and word
+  // The line fields carry the address of the tile row here. The column is added in the first
+  // check cycle, where the caches only store the line, to keep the adder out of this stage.
   logic [8:0] tile_x;
   logic [8:0] tile_y;
   half_quad_t address_hq;
@@ -157,20 +168,59 @@ module frag_in
     address_hq.quad_x = main_quad.quad_x;
     address_hq.quad_y = main_quad.quad_y;
     address_hq.row = main_quad.row;
-    address_hq.depth_line = depth_base + (LINE_ADDR_BITS'(tile_y) << depth_pitch_log2) + LINE_ADDR_BITS'(tile_x);
+    address_hq.depth_line = depth_base + (LINE_ADDR_BITS'(tile_y) << depth_pitch_log2);
     address_hq.depth_index = {tile_x[2:0], tile_y[2:0]};
-    address_hq.color_line = color_base + (LINE_ADDR_BITS'(tile_y) << color_pitch_log2) + LINE_ADDR_BITS'(tile_x);
+    address_hq.color_line = color_base + (LINE_ADDR_BITS'(tile_y) << color_pitch_log2);
     address_hq.color_index = {tile_x[2:0], tile_y[1:0]};
     address_hq.word = {main_quad.quad_y[0], main_quad.row, main_quad.quad_x[0]};
   end
 
-  // Ask each cache only until it has accepted, so no line is pinned twice
+  // Fill the slots in turn
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_hq[slot_fill] <= address_hq;
+    end
+  end
+
+  assign check_hq = slot_hq[slot_check];
+
+  // Keep the valid bit of the slot under check in its own register, away from the wide slot select
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+    end else if (check_leave) begin
+      check_valid <= slot_valid[~slot_check] | slot_load & (slot_fill != slot_check);
+    end else begin
+      check_valid <= check_valid | slot_load & (slot_fill == slot_check);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+      slot_fill <= 1'b0;
+      slot_check <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slot_load && slot_fill == 1'(slot)) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (check_leave && slot_check == 1'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
+      slot_fill <= slot_fill ^ slot_load;
+      slot_check <= slot_check ^ check_leave;
+    end
+  end
+
+  // Ask each cache only until it has accepted, so no line is pinned twice.
+  // A cache reads its entry in the first cycle of a request and answers in the second.
   assign check_hold = (flush_state == FLUSH_BUSY);
   assign depth_check_valid = check_valid & ~depth_done & ~check_hold;
-  assign depth_check_line = check_hq.depth_line;
+  assign depth_check_line = check_hq.depth_line + LINE_ADDR_BITS'(check_hq.quad_x[9:1]);
   assign depth_check_index = check_hq.depth_index;
   assign color_check_valid = check_valid & ~color_done & ~check_hold;
-  assign color_check_line = check_hq.color_line;
+  assign color_check_line = check_hq.color_line + LINE_ADDR_BITS'(check_hq.quad_x[9:1]);
   assign color_check_index = check_hq.color_index;
 
   assign both_done = (depth_done | depth_check_valid & depth_check_accept) & (color_done | color_check_valid & color_check_accept);
@@ -178,21 +228,11 @@ module frag_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_valid <= 1'b0;
       depth_done <= 1'b0;
       color_done <= 1'b0;
     end else begin
-      if (~check_valid | check_leave) begin
-        check_valid <= main_valid & ~main_is_config;
-      end
       depth_done <= check_valid & ~check_leave & (depth_done | depth_check_valid & depth_check_accept);
       color_done <= check_valid & ~check_leave & (color_done | color_check_valid & color_check_accept);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~check_valid | check_leave) begin
-      check_hq <= address_hq;
     end
   end
 
@@ -211,24 +251,46 @@ module frag_in
     end
   end
 
+  // Form every count and pointer result ahead, so the check result only selects one
+  logic [POINTER_BITS:0]     queue_count_up;
+  logic [POINTER_BITS:0]     queue_count_down;
+  logic                      hq_take;
+  logic [IN_FLIGHT_BITS-1:0] in_flight_kept;
+  logic [IN_FLIGHT_BITS-1:0] in_flight_taken;
+
+  assign queue_count_up = queue_count + 1'b1;
+  assign queue_count_down = queue_count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_head <= queue_head + POINTER_BITS'(queue_pop);
-      queue_tail <= queue_tail + POINTER_BITS'(queue_push);
-      queue_count <= queue_count + (POINTER_BITS+1)'(queue_push) - (POINTER_BITS+1)'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      if (queue_push) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_push & ~queue_pop) begin
+        queue_count <= queue_count_up;
+      end else if (queue_pop & ~queue_push) begin
+        queue_count <= queue_count_down;
+      end
     end
   end
 
   // Count half-quads past frag_in
+  assign hq_take = hq_in_valid & hq_in_ready;
+  assign in_flight_kept = in_flight - IN_FLIGHT_BITS'(drop_retire) - IN_FLIGHT_BITS'(blend_retire);
+  assign in_flight_taken = in_flight + 1'b1 - IN_FLIGHT_BITS'(drop_retire) - IN_FLIGHT_BITS'(blend_retire);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + IN_FLIGHT_BITS'(hq_in_valid & hq_in_ready) - IN_FLIGHT_BITS'(drop_retire) - IN_FLIGHT_BITS'(blend_retire);
+      in_flight <= hq_take ? in_flight_taken : in_flight_kept;
     end
   end
 
@@ -322,14 +384,16 @@ module frag_in
 
   assign frag_result_flush_done = flush_done & ~rst;
 
-  // Check count invariants
+  // Check count and slot invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!((hq_in_valid && hq_in_ready) && in_flight == '1))
+      assert (check_valid == slot_valid[slot_check])
+        else $error("check valid bit differs from its slot");
+      assert (!(hq_take && in_flight == '1))
         else $error("in-flight count overflow");
       assert (!(in_flight == '0 && (drop_retire || blend_retire)))
         else $error("retire with no half-quad in flight");
-      assert (!(in_flight == IN_FLIGHT_BITS'(1) && drop_retire && blend_retire && !(hq_in_valid && hq_in_ready)))
+      assert (!(in_flight == IN_FLIGHT_BITS'(1) && drop_retire && blend_retire && !hq_take))
         else $error("two retires with one half-quad in flight");
     end
   end

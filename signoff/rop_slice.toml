@@ -33,3 +33,38 @@ reason = "scan flops are swapped in and the chains stitched by the flow after sy
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Port budgets in shift mode
+# The functional budgets are kept in shift, where the clocks run at 100 MHz, and the tester
+# gets 3 ns outside the block at each end of every scan chain.
+[[timing.port]]
+name = "frag_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "xbus_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = "xbus_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]

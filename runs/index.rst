@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the commit given. Slack is at the
+slow corner (SS) with the parasitics that the stage has, so placed figures are estimates,
+and every figure that involves the register files rests on their typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core WNS (ps)
+     - core TNS (ns)
+     - fabric WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`001-first-synthesis`
+     - 8c43a47
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 104,700 (LANES 2), 93,039 (LANES 1)
+     - 19,416 (LANES 2), 17,824 (LANES 1)
+   * - :doc:`002-first-placement`
+     - ab27487
+     - detailed placement
+     - -250.6
+     - -485.9
+     - -31.1
+     - -13.2 (FF, ideal clocks)
+     -
+     -
+     - 108,428
+     - core 236.7 x 157.7
