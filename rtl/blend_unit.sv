@@ -43,16 +43,6 @@ module blend_unit
     logic [2:0]       word;
   } blend_entry_t;
 
-  logic alpha_mode;
-  logic replace_mode;
-  logic add_mode;
-  logic multiply_mode;
-
-  assign replace_mode = (settings.blend_mode == BLEND_REPLACE);
-  assign alpha_mode = (settings.blend_mode == BLEND_ALPHA);
-  assign add_mode = (settings.blend_mode == BLEND_ADD);
-  assign multiply_mode = (settings.blend_mode == BLEND_MULTIPLY);
-
   // Take half-quads through a skid register, so blend_ready comes from a flop
   blend_entry_t incoming;
   blend_entry_t skid;
@@ -65,6 +55,7 @@ module blend_unit
   logic         request_load;
   logic         skid_load;
   logic         take;
+  logic         request_enable;
   logic         request_clock;
   logic         skid_clock;
 
@@ -99,17 +90,13 @@ module blend_unit
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (request_load),
+    .enable      (request_enable),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
 
   always_ff @(posedge skid_clock) begin
     skid <= incoming;
-  end
-
-  always_ff @(posedge request_clock) begin
-    request <= skid_valid ? skid : incoming;
   end
 
   // Issue one word operation, two per half-quad with one lane
@@ -121,18 +108,37 @@ module blend_unit
   logic                   op_go;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_op
-    logic pixel;
-
-    assign pixel = (LANES == 2) ? 1'(lane) : request_pixel;
-    assign op_texel[lane] = request.texel[pixel];
-    assign op_color[lane] = request.color[pixel];
-    assign op_write[lane] = request.write[pixel];
+    assign op_texel[lane] = request.texel[lane];
+    assign op_color[lane] = request.color[lane];
+    assign op_write[lane] = request.write[lane];
   end
 
   assign op_writes = |op_write;
   assign op_last = (LANES == 2) | request_pixel;
   assign op_go = request_valid & (!op_writes | (blend_line_filled & !blend_read_stall));
   assign request_done = op_go & op_last;
+
+  // Load the request register. With one lane the second pixel then moves into the first slot,
+  // so the modulate multiplier reads a register instead of a pixel select.
+  if (LANES == 1) begin : gen_request_single
+    assign request_enable = request_load | (op_go & !op_last);
+
+    always_ff @(posedge request_clock) begin
+      if (request_load) begin
+        request <= skid_valid ? skid : incoming;
+      end else begin
+        request.color[0] <= request.color[1];
+        request.texel[0] <= request.texel[1];
+        request.write[0] <= request.write[1];
+      end
+    end
+  end else begin : gen_request_pair
+    assign request_enable = request_load;
+
+    always_ff @(posedge request_clock) begin
+      request <= skid_valid ? skid : incoming;
+    end
+  end
 
   assign blend_line_index = request.index;
   assign blend_read_enable = request_valid & op_writes & blend_line_filled & !blend_read_stall;
@@ -173,6 +179,12 @@ module blend_unit
   logic [2:0]             source_word;
   logic                   source_pixel;
   logic [LANES-1:0][31:0] source_color;
+  logic                   source_alpha;
+  logic                   source_add;
+  logic                   source_multiply;
+  logic                   source_replace;
+  logic [LANES-1:0][7:0]  source_weight;
+  logic [LANES-1:0]       source_scale;
   logic                   source_clock;
 
   always_ff @(posedge clk) begin
@@ -199,6 +211,25 @@ module blend_unit
     source_color <= modulated;
   end
 
+  // Select the mode-dependent product operands here, so that the next cycle holds only the
+  // multiplier. The alpha weight a is alpha + (alpha >> 7), so S a = S alpha + S when alpha >= 128.
+  logic alpha_mode;
+  logic replace_mode;
+
+  assign alpha_mode = (settings.blend_mode == BLEND_ALPHA);
+  assign replace_mode = (settings.blend_mode == BLEND_REPLACE);
+
+  always_ff @(posedge source_clock) begin
+    source_alpha <= alpha_mode;
+    source_add <= (settings.blend_mode == BLEND_ADD);
+    source_multiply <= (settings.blend_mode == BLEND_MULTIPLY);
+    source_replace <= replace_mode;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_weight[lane] <= alpha_mode ? modulated[lane][31:24] : 8'd0;
+      source_scale[lane] <= !replace_mode & !(alpha_mode & !modulated[lane][31]);
+    end
+  end
+
   // Prepare the terms that do not depend on the destination
   logic [LANES-1:0][3:0][15:0] product;
   logic [LANES-1:0][3:0][7:0]  factor;
@@ -207,27 +238,19 @@ module blend_unit
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [7:0] alpha;
-      logic [7:0] weight;
       logic [7:0] inverse;
       alpha = source_color[lane][31:24];
-      weight = alpha_mode ? alpha : 8'd0;
       inverse = 8'(9'd256 - 9'(alpha) - 9'(alpha[7]));
-      keep[lane] = alpha_mode & (alpha == 8'd0);
+      keep[lane] = source_alpha & (alpha == 8'd0);
       for (int channel = 0; channel < 4; channel++) begin
         logic [7:0]  source;
         logic [15:0] offset;
         source = source_color[lane][8*channel +: 8];
-        if (replace_mode) begin
-          offset = {source, 8'd0};
-        end else if (alpha_mode & !alpha[7]) begin
-          offset = 16'd0;
-        end else begin
-          offset = 16'(source);
-        end
-        product[lane][channel] = source * weight + offset;
-        if (alpha_mode) begin
+        offset = {source_replace ? source : 8'd0, source_scale[lane] ? source : 8'd0};
+        product[lane][channel] = source * source_weight[lane] + offset;
+        if (source_alpha) begin
           factor[lane][channel] = inverse;
-        end else if (multiply_mode) begin
+        end else if (source_multiply) begin
           factor[lane][channel] = source;
         end else begin
           factor[lane][channel] = 8'd0;
@@ -301,6 +324,7 @@ module blend_unit
   logic [LANES-1:0][3:0][15:0] mix_product;
   logic [LANES-1:0][3:0][7:0]  mix_factor;
   logic [LANES-1:0]            mix_keep;
+  logic                        mix_add;
   logic [LANES-1:0][31:0]      mix_dest;
   logic [LANES-1:0]            mix_from_result;
   logic [LANES-1:0]            mix_from_history1;
@@ -335,6 +359,7 @@ module blend_unit
     mix_product <= product;
     mix_factor <= factor;
     mix_keep <= keep;
+    mix_add <= source_add;
     mix_dest <= read_pixels;
     mix_from_result <= match_mix;
     mix_from_history1 <= match_result & ~match_mix;
@@ -359,7 +384,7 @@ module blend_unit
         pixel = dest[8*channel +: 8];
         sum = pixel * mix_factor[lane][channel] + mix_product[lane][channel];
         total = 9'(mix_product[lane][channel][7:0]) + 9'(pixel);
-        if (add_mode) begin
+        if (mix_add) begin
           blended[lane][8*channel +: 8] = total[8] ? 8'hff : total[7:0];
         end else if (mix_keep[lane]) begin
           blended[lane][8*channel +: 8] = pixel;

@@ -142,7 +142,6 @@ module tex_cache
   logic            probe_valid;
   slot_set_t       probe_pending;
   slot_set_t [1:0] probe_select;
-  logic [1:0][5:0] probe_port_index;
   logic            probe_clk;
 
   // Tag stage
@@ -152,8 +151,13 @@ module tex_cache
   slot_set_t       tag_pending;
   slot_set_t       tag_requested;
   slot_set_t [1:0] tag_select;
-  logic [1:0][5:0] tag_port_index;
   logic            tag_clk;
+
+  // Lookup ports and the misses they found in the previous cycle
+  logic            lookup_tag;
+  logic [1:0][63:0] port_entry;
+  logic [1:0]      miss_valid;
+  slot_set_t [1:0] miss_select;
 
   // Read stage
   logic                               read_valid;
@@ -180,7 +184,7 @@ module tex_cache
   assign incoming_first = first_slot(incoming_pool);
   assign incoming_second = first_slot(incoming_pool & ~incoming_first);
 
-  // Stage handshakes
+  // Stage handshakes. The probe moves only in a cycle in which the ports looked up its lines.
   logic tag_busy;
   logic tag_final;
   logic tag_emit;
@@ -188,15 +192,19 @@ module tex_cache
   logic tag_free;
   logic probe_move;
   logic addr_move;
+  logic served_tag;
+  logic lookup_used;
 
   assign tag_busy = tag_valid & ~tag_done;
   assign tag_final = ~tag_step.split | tag_second;
   assign tag_emit = tag_valid & tag_done & texel_ready;
   assign tag_exit = tag_emit & tag_final;
   assign tag_free = ~tag_valid | tag_exit;
-  assign probe_move = probe_valid & tag_free;
-  assign addr_ready = ~probe_valid | tag_free;
+  assign probe_move = probe_valid & tag_free & ~lookup_tag;
+  assign addr_ready = ~probe_valid | probe_move;
   assign addr_move = addr_valid & addr_ready;
+  assign served_tag = lookup_tag & tag_busy;
+  assign lookup_used = served_tag | probe_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,18 +226,17 @@ module tex_cache
     probe_pending <= incoming_pending;
     probe_select[0] <= incoming_first;
     probe_select[1] <= incoming_second;
-    probe_port_index[0] <= slot_index_of(incoming_first, addr_index);
-    probe_port_index[1] <= slot_index_of(incoming_second, addr_index);
   end
 
   // Look up two tags, for the probe or for the waiting step
   logic [1:0]             port_active;
-  logic [1:0][5:0]        port_index;
+  logic [1:0]             port_valid;
+  logic [1:0]             port_filling;
+  line_addr_t [1:0]       port_tag;
   logic [1:0]             port_hit;
   logic [1:0]             port_miss;
   line_addr_t [1:0]       port_line;
   slot_set_t [1:0]        port_select;
-  slot_set_t [1:0]        port_hit_set;
 
   for (genvar port = 0; port < 2; port++) begin : gen_port
     line_addr_t probe_target;
@@ -237,36 +244,47 @@ module tex_cache
 
     assign probe_target = slot_line_of(probe_select[port], probe.line);
     assign tag_target = slot_line_of(tag_select[port], tag_step.line);
-    assign port_select[port] = tag_busy ? (tag_select[port] & tag_pending & ~tag_requested) : probe_select[port];
+    assign port_select[port] = lookup_tag ? (tag_select[port] & tag_pending & ~tag_requested) : probe_select[port];
     assign port_active[port] = |port_select[port];
-    assign port_index[port] = tag_busy ? tag_port_index[port] : probe_port_index[port];
-    assign port_line[port] = tag_busy ? tag_target : probe_target;
-    assign port_hit[port] = line_valid[port_index[port]] & (tag[port_index[port]] == port_line[port]);
-    assign port_miss[port] = port_active[port] & ~port_hit[port] & ~line_filling[port_index[port]];
-    assign port_hit_set[port] = port_hit[port] ? port_select[port] : '0;
+    assign port_line[port] = lookup_tag ? tag_target : probe_target;
+    assign port_valid[port] = |(port_entry[port] & line_valid);
+    assign port_filling[port] = |(port_entry[port] & line_filling);
+    assign port_hit[port] = port_valid[port] & (port_tag[port] == port_line[port]);
+    assign port_miss[port] = port_active[port] & ~port_hit[port] & ~port_filling[port];
+
+    always_comb begin
+      port_tag[port] = '0;
+      for (int entry = 0; entry < 64; entry++) begin
+        port_tag[port] = port_tag[port] | (port_entry[port][entry] ? tag[entry] : '0);
+      end
+    end
   end
 
-  // Issue one line request a cycle
-  logic       request_free;
-  logic [1:0] issue;
-  logic       issue_any;
-  logic [5:0] issue_index;
-  logic       fill_take;
-  logic       fill_complete;
-  logic [5:0] fill_index;
+  // Issue one line request a cycle, from the misses registered in the previous cycle
+  logic            request_free;
+  logic [1:0]      miss_open;
+  logic [1:0]      issue;
+  logic            issue_any;
+  slot_set_t       issue_set;
+  logic [5:0]      issue_index;
+  logic            fill_take;
+  logic            fill_complete;
+  logic [5:0]      fill_index;
 
   assign request_free = (~texture_req_valid | texture_req_ready) & (outstanding != 3'(OUTSTANDING_READS));
-  assign issue[0] = tag_busy & port_miss[0] & request_free;
-  assign issue[1] = tag_busy & port_miss[1] & ~port_miss[0] & request_free;
+  assign miss_open[0] = miss_valid[0] & ~|(miss_select[0] & tag_requested);
+  assign miss_open[1] = miss_valid[1] & ~|(miss_select[1] & tag_requested);
+  assign issue[0] = miss_open[0] & request_free;
+  assign issue[1] = miss_open[1] & ~miss_open[0] & request_free;
   assign issue_any = |issue;
-  assign issue_index = issue[0] ? port_index[0] : port_index[1];
+  assign issue_set = miss_open[0] ? miss_select[0] : miss_select[1];
+  assign issue_index = slot_index_of(issue_set, tag_step.index);
   assign fill_take = texture_fill_valid & texture_fill_ready & (outstanding != 3'd0);
   assign fill_complete = fill_take & texture_fill_last;
   assign fill_index = fill_queue[fill_head];
 
   // Update the waiting step
   slot_set_t fill_done_set;
-  slot_set_t tag_pending_next;
   slot_set_t tag_requested_next;
 
   always_comb begin
@@ -275,35 +293,57 @@ module tex_cache
     end
   end
 
-  assign tag_pending_next = tag_pending & ~(tag_busy ? (port_hit_set[0] | port_hit_set[1]) : '0) & ~fill_done_set;
-  assign tag_requested_next = (tag_requested | (issue[0] ? port_select[0] : '0) | (issue[1] ? port_select[1] : '0))
-                            & ~fill_done_set;
+  assign tag_requested_next = (tag_requested | (issue_any ? issue_set : '0)) & ~fill_done_set;
 
   // Choose the next lookups of the waiting step
-  logic      tag_second_next;
-  slot_set_t tag_mask_next;
-  slot_set_t tag_pool;
-  slot_set_t tag_retry;
-  slot_set_t tag_first_next;
-  slot_set_t tag_second_slot_next;
+  logic            tag_second_next;
+  slot_set_t       tag_mask_next;
+  slot_set_t       tag_pool;
+  slot_set_t       tag_retry;
+  slot_set_t       tag_missed;
+  slot_set_t [1:0] tag_select_next;
 
   assign tag_second_next = tag_second | (tag_emit & ~tag_final);
   assign tag_mask_next = tag_second_next ? '1 : ~tag_step.collide;
-  assign tag_retry = tag_busy ? (tag_select[0] | tag_select[1]) : '0;
-  assign tag_pool = tag_pending & ~tag_requested & tag_mask_next & ~tag_retry;
-  assign tag_first_next = (|tag_pool) ? first_slot(tag_pool) : tag_select[0];
-  assign tag_second_slot_next = (|tag_pool) ? first_slot(tag_pool & ~first_slot(tag_pool)) : tag_select[1];
+  assign tag_retry = served_tag ? (tag_select[0] | tag_select[1]) : '0;
+  assign tag_missed = (miss_valid[0] ? miss_select[0] : '0) | (miss_valid[1] ? miss_select[1] : '0);
+  assign tag_pool = tag_pending & ~tag_requested & ~tag_missed & tag_mask_next & ~tag_retry;
+
+  always_comb begin
+    if (served_tag && tag_pool != '0) begin
+      tag_select_next[0] = first_slot(tag_pool);
+      tag_select_next[1] = first_slot(tag_pool & ~first_slot(tag_pool));
+    end else begin
+      tag_select_next = tag_select;
+    end
+  end
 
   // Seed the tag stage from the probe
-  slot_set_t seed_pending;
   slot_set_t seed_pool;
   slot_set_t seed_first;
   slot_set_t seed_second;
 
-  assign seed_pending = probe_pending & ~(port_hit_set[0] | port_hit_set[1]);
   assign seed_pool = probe_pending & ~probe.collide & ~(probe_select[0] | probe_select[1]);
   assign seed_first = (|seed_pool) ? first_slot(seed_pool) : probe_select[0];
   assign seed_second = (|seed_pool) ? first_slot(seed_pool & ~first_slot(seed_pool)) : probe_select[1];
+
+  // Resolve the pending set and the done flag for each lookup outcome ahead of the compare
+  slot_set_t  base_pending;
+  slot_set_t  base_mask;
+  logic [3:0] done_case;
+  logic [1:0] hit_taken;
+  slot_set_t  pending_next;
+  logic       done_next;
+
+  assign base_pending = probe_move ? probe_pending : (tag_pending & ~fill_done_set);
+  assign base_mask = probe_move ? ~probe.collide : tag_mask_next;
+  assign done_case[0] = (base_pending & base_mask) == '0;
+  assign done_case[1] = (base_pending & base_mask & ~port_select[0]) == '0;
+  assign done_case[2] = (base_pending & base_mask & ~port_select[1]) == '0;
+  assign done_case[3] = (base_pending & base_mask & ~port_select[0] & ~port_select[1]) == '0;
+  assign hit_taken = port_hit & {2{lookup_used}};
+  assign done_next = done_case[hit_taken];
+  assign pending_next = base_pending & ~(hit_taken[0] ? port_select[0] : '0) & ~(hit_taken[1] ? port_select[1] : '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,20 +352,16 @@ module tex_cache
       tag_second <= 1'b0;
       tag_pending <= '0;
       tag_requested <= '0;
-    end else if (probe_move) begin
-      tag_valid <= 1'b1;
-      tag_done <= (seed_pending & ~probe.collide) == '0;
-      tag_second <= 1'b0;
-      tag_pending <= seed_pending;
-      tag_requested <= '0;
     end else begin
-      if (tag_exit) begin
+      if (probe_move) begin
+        tag_valid <= 1'b1;
+      end else if (tag_exit) begin
         tag_valid <= 1'b0;
       end
-      tag_done <= (tag_pending_next & tag_mask_next) == '0;
-      tag_second <= tag_second_next;
-      tag_pending <= tag_pending_next;
-      tag_requested <= tag_requested_next;
+      tag_done <= done_next;
+      tag_second <= probe_move ? 1'b0 : tag_second_next;
+      tag_pending <= pending_next;
+      tag_requested <= probe_move ? '0 : tag_requested_next;
     end
   end
 
@@ -340,19 +376,57 @@ module tex_cache
     tag_step <= probe;
   end
 
-  // Lookup ports stay on the free clock because they change every waiting cycle
+  // Lookup ports stay on the free clock because they change every waiting cycle. A step that
+  // waits in this cycle owns the ports in the next one, so no lookup result selects the index.
   always_ff @(posedge clk) begin
     if (probe_move) begin
       tag_select[0] <= seed_first;
       tag_select[1] <= seed_second;
-      tag_port_index[0] <= slot_index_of(seed_first, probe.index);
-      tag_port_index[1] <= slot_index_of(seed_second, probe.index);
     end else begin
-      tag_select[0] <= tag_first_next;
-      tag_select[1] <= tag_second_slot_next;
-      tag_port_index[0] <= slot_index_of(tag_first_next, tag_step.index);
-      tag_port_index[1] <= slot_index_of(tag_second_slot_next, tag_step.index);
+      tag_select <= tag_select_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_tag <= 1'b0;
+    end else begin
+      lookup_tag <= tag_busy;
+    end
+  end
+
+  // Hold each port's entry one-hot, so that no index bit fans out to the whole tag array
+  logic [1:0][5:0] lookup_index;
+
+  always_comb begin
+    if (tag_busy) begin
+      lookup_index[0] = slot_index_of(tag_select_next[0], tag_step.index);
+      lookup_index[1] = slot_index_of(tag_select_next[1], tag_step.index);
+    end else if (addr_move) begin
+      lookup_index[0] = slot_index_of(incoming_first, addr_index);
+      lookup_index[1] = slot_index_of(incoming_second, addr_index);
+    end else begin
+      lookup_index[0] = slot_index_of(probe_select[0], probe.index);
+      lookup_index[1] = slot_index_of(probe_select[1], probe.index);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry[0] <= 64'd1 << lookup_index[0];
+    port_entry[1] <= 64'd1 << lookup_index[1];
+  end
+
+  // Register the misses of the lookups that the stages use
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= '0;
+    end else begin
+      miss_valid <= port_miss & {2{lookup_used}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_select <= port_select;
   end
 
   // Request register
@@ -380,7 +454,7 @@ module tex_cache
   );
 
   always_ff @(posedge request_clk) begin
-    texture_req_addr <= issue[0] ? port_line[0] : port_line[1];
+    texture_req_addr <= slot_line_of(issue_set, tag_step.line);
     request_index <= issue_index;
   end
 
@@ -602,8 +676,10 @@ module tex_cache
     if (!rst) begin
       assert (!(texture_fill_valid && outstanding == 3'd0));
       assert (!(issue_any && outstanding == 3'(OUTSTANDING_READS)));
-      assert (!(tag_busy && port_active[0] && !port_hit[0] && line_filling[port_index[0]]
-                && tag[port_index[0]] != port_line[0]));
+      assert (!(served_tag && port_active[0] && !port_hit[0] && port_filling[0] && port_tag[0] != port_line[0]));
+      assert (!lookup_used || (port_entry[0] != '0 && (port_entry[0] & (port_entry[0] - 64'd1)) == '0));
+      assert (!lookup_used || (port_entry[1] != '0 && (port_entry[1] & (port_entry[1] - 64'd1)) == '0));
+      assert (!(miss_valid != '0 && !tag_busy));
     end
   end
 
