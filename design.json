@@ -55,14 +55,34 @@
   ],
   "bench": {
     "top": "rop_slice_tb",
-    "files": [],
+    "files": [
+      "tb/rop_tb_pkg.sv",
+      "tb/rop_ref_pkg.sv",
+      "tb/link_agent.sv",
+      "tb/l2_model.sv",
+      "tb/xbus_checker.sv",
+      "tb/rop_slice_tb.sv"
+    ],
     "inc": [
       "tb"
     ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=depth",
+      "+test=blend",
+      "+test=texture",
+      "+test=hazards",
+      "+test=predict",
+      "+test=alias",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=spare"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,

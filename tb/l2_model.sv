@@ -1,0 +1,234 @@
+// GPU L2 model behind the fabric port
+
+module l2_model
+  import rop_pkg::*;
+  import rop_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic         req_write,
+  input  logic         req_last,
+  input  logic [1:0]   req_id,
+  input  logic [25:0]  req_addr,
+  input  logic [255:0] req_data,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [1:0]   rsp_id,
+  output logic         rsp_last,
+  output logic [255:0] rsp_data
+);
+
+  typedef struct {
+    line_addr_t address;
+    logic [1:0] id;
+    line_t data;
+    longint due;
+  } read_t;
+
+  typedef struct packed {
+    logic write;
+    logic last;
+    logic [1:0] id;
+    logic [25:0] address;
+    logic [255:0] data;
+  } request_t;
+
+  // Print every request and response beat
+  bit trace = 0;
+  bit response_taken = 0;
+
+  // Settings of the workload's L2 unless a test changes them
+  int latency = 10;
+  int latency_spread = 0;
+  int ready_percent = 100;
+  int response_gap_percent = 0;
+  logic hold_ready = 0;
+  random_stream random = new(32'h0FAB_0001);
+
+  // Open reads in request order, and the write whose first beat was taken
+  read_t reads [$];
+  logic second_response_beat;
+  logic write_open;
+  request_t write_head;
+  int outstanding [4];
+
+  // Offered request not yet taken
+  logic request_pending;
+  request_t pending_request;
+
+  // Counters
+  longint cycle = 0;
+  int reads_taken = 0;
+  int writes_taken = 0;
+  int first_write_beats = 0;
+  int first_response_beats = 0;
+  int responses_done = 0;
+  int peak_outstanding = 0;
+  logic reset_seen;
+
+  // Judge the reset gating only after power-up, when reset has acted
+  logic check_reset_gating = 0;
+
+  function automatic request_t offered_request();
+    return '{write: req_write, last: req_last, id: req_id, address: req_addr, data: req_data};
+  endfunction
+
+  // Drop unanswered reads and partial writes with the slice's fabric reset
+  function automatic void reset_port();
+    reads.delete();
+    second_response_beat = 0;
+    write_open = 0;
+    request_pending = 0;
+    outstanding = '{default: 0};
+    rsp_valid = 0;
+  endfunction
+
+  function automatic void take_request(request_t request);
+    if (trace) begin
+      $display("[%0.1f ns] fabric: cycle %0d took a %0s beat, id %0d line 0x%07h last %b", $realtime, cycle,
+               request.write ? "write" : "read", request.id, request.address, request.last);
+    end
+    if (request.id == 2'd3) begin
+      fail("fabric", $sformatf("request with id 3 to line 0x%07h", request.address));
+    end
+
+    if (write_open) begin
+      if (!request.write || !request.last || request.address != write_head.address ||
+          request.id != write_head.id) begin
+        fail("fabric", $sformatf("second beat of the write to line 0x%07h is write %b last %b id %0d line 0x%07h",
+                                 write_head.address, request.write, request.last, request.id,
+                                 request.address));
+      end
+      l2_memory.write_line(write_head.address, {request.data, write_head.data});
+      write_open = 0;
+      writes_taken++;
+      return;
+    end
+
+    if (request.write) begin
+      if (request.last) begin
+        fail("fabric", $sformatf("write to line 0x%07h with a single beat", request.address));
+      end
+      if (request.id == ID_TEXTURE) begin
+        fail("fabric", $sformatf("texture write to line 0x%07h", request.address));
+      end
+      write_open = 1;
+      write_head = request;
+      first_write_beats++;
+      return;
+    end
+
+    if (!request.last) begin
+      fail("fabric", $sformatf("read of line 0x%07h without last", request.address));
+    end
+    if (request.data != '0) begin
+      fail("fabric", $sformatf("read of line 0x%07h with nonzero data", request.address));
+    end
+    // A line is read only when the slice holds no copy of it, so every change that
+    // older half-quads made to it must have been written back ahead of the read.
+    // Only depth reads are compared, because a depth outcome always waits for its
+    // depth fill, while a color fill can reach the L2 after the outcome of the
+    // half-quad that blends into it.
+    if (request.id == ID_DEPTH && !reference_stale &&
+        l2_memory.read_line(request.address) != reference_memory.read_line(request.address)) begin
+      fail("fabric", $sformatf("read of line 0x%07h, id %0d, before the write-back of its latest data",
+                               request.address, request.id));
+    end
+    outstanding[request.id]++;
+    if (outstanding[request.id] > OUTSTANDING_READS) begin
+      fail("fabric", $sformatf("%0d reads outstanding for id %0d", outstanding[request.id], request.id));
+    end
+    if (outstanding[request.id] > peak_outstanding) begin
+      peak_outstanding = outstanding[request.id];
+    end
+    reads.push_back('{address: request.address, id: request.id, data: l2_memory.read_line(request.address),
+                      due: cycle + latency + ((latency_spread != 0) ? random.below(latency_spread + 1) : 0)});
+    reads_taken++;
+  endfunction
+
+  // Sample at each rising edge, drive shortly after it
+  initial begin
+    req_ready = 0;
+    rsp_id = '0;
+    rsp_last = 0;
+    rsp_data = '0;
+    reset_seen = 0;
+    trace = $test$plusargs("trace");
+    create_memories();
+    reset_port();
+
+    forever begin
+      @(posedge clk);
+      cycle++;
+
+      if (!rst_n || reset_seen) begin
+        if (check_reset_gating && req_valid) begin
+          fail("fabric", "fab_req_valid high while the fabric side is in reset");
+        end
+        if (check_reset_gating && rsp_ready) begin
+          fail("fabric", "fab_rsp_ready high while the fabric side is in reset");
+        end
+        reset_seen = 0;
+        reset_port();
+      end else begin
+        // Check the request channel
+        if (request_pending && (!req_valid || offered_request() != pending_request)) begin
+          fail("fabric", $sformatf("request to line 0x%07h withdrawn or changed before it was taken",
+                                   pending_request.address));
+        end
+        if (write_open && !req_valid) begin
+          fail("fabric", $sformatf("no second beat right after the first of the write to line 0x%07h",
+                                   write_head.address));
+        end
+        request_pending = 0;
+        if (req_valid && req_ready) begin
+          take_request(offered_request());
+        end else if (req_valid) begin
+          request_pending = 1;
+          pending_request = offered_request();
+        end
+
+        // Advance the response channel
+        if (rsp_valid && rsp_ready) begin
+          if (trace) begin
+            $display("[%0.1f ns] fabric: cycle %0d response beat %0d id %0d line 0x%07h", $realtime, cycle,
+                     second_response_beat, reads[0].id, reads[0].address);
+          end
+          if (!second_response_beat) begin
+            second_response_beat = 1;
+            first_response_beats++;
+          end else begin
+            outstanding[reads[0].id]--;
+            void'(reads.pop_front());
+            second_response_beat = 0;
+            responses_done++;
+          end
+          response_taken = 1;
+        end
+      end
+
+      // Withdraw a taken beat only after the edge, so that the slice samples it first
+      #(DRIVE_DELAY);
+      if (response_taken) begin
+        rsp_valid = 0;
+        response_taken = 0;
+      end
+      req_ready = !hold_ready && (ready_percent >= 100 || random.chance(ready_percent));
+      if (rst_n && !rsp_valid && reads.size() != 0 && reads[0].due <= cycle + 1 &&
+          !(response_gap_percent != 0 && random.chance(response_gap_percent))) begin
+        rsp_valid = 1;
+        rsp_id = reads[0].id;
+        rsp_last = second_response_beat;
+        rsp_data = second_response_beat ? reads[0].data[511:256] : reads[0].data[255:0];
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    reset_seen = 1;
+    reset_port();
+  end
+
+endmodule

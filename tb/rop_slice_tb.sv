@@ -1,0 +1,1044 @@
+// Top-level testbench of the pixel slice
+
+module rop_slice_tb;
+
+  import rop_pkg::*;
+  import rop_tb_pkg::*;
+
+  // Buffer placement, line addresses
+  localparam line_addr_t DEPTH_BASE = 26'h010_0000;
+  localparam line_addr_t COLOR_BASE = 26'h020_0000;
+  localparam line_addr_t TEXTURE_BASE = 26'h030_0000;
+  localparam line_addr_t TEXTURE_STRIDE = 26'h001_0000;
+
+  // Run limits
+  localparam realtime WATCHDOG_NS = 400_000;
+  localparam int IDLE_TIMEOUT_CYCLES = 5_000;
+  localparam int IDLE_MARGIN_CYCLES = 40;
+  localparam realtime RESET_PULSE_NS = 3.75;
+
+  // Clocks and resets
+  real core_period_ns = 1.0;
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+
+  // Fragment link and result port
+  logic         frag_valid;
+  logic [255:0] frag_data;
+  logic         frag_ready;
+  logic         frag_result_valid;
+  logic [1:0]   frag_result_pass;
+  logic         frag_result_late;
+  logic         frag_result_flush_done;
+
+  // Fabric port
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic         fab_req_write;
+  logic         fab_req_last;
+  logic [1:0]   fab_req_id;
+  logic [25:0]  fab_req_addr;
+  logic [255:0] fab_req_data;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [1:0]   fab_rsp_id;
+  logic         fab_rsp_last;
+  logic [255:0] fab_rsp_data;
+
+  // Pass-through bus and scan
+  logic [255:0] xbus_in;
+  logic [255:0] xbus_out;
+  logic [19:0]  scan_out;
+
+  rop_slice dut (
+    .core_clk               (core_clk),
+    .core_rst_n             (core_rst_n),
+    .fabric_clk             (fabric_clk),
+    .fabric_rst_n           (fabric_rst_n),
+    .frag_valid             (frag_valid),
+    .frag_data              (frag_data),
+    .frag_ready             (frag_ready),
+    .frag_result_valid      (frag_result_valid),
+    .frag_result_pass       (frag_result_pass),
+    .frag_result_late       (frag_result_late),
+    .frag_result_flush_done (frag_result_flush_done),
+    .fab_req_valid          (fab_req_valid),
+    .fab_req_ready          (fab_req_ready),
+    .fab_req_write          (fab_req_write),
+    .fab_req_last           (fab_req_last),
+    .fab_req_id             (fab_req_id),
+    .fab_req_addr           (fab_req_addr),
+    .fab_req_data           (fab_req_data),
+    .fab_rsp_valid          (fab_rsp_valid),
+    .fab_rsp_ready          (fab_rsp_ready),
+    .fab_rsp_id             (fab_rsp_id),
+    .fab_rsp_last           (fab_rsp_last),
+    .fab_rsp_data           (fab_rsp_data),
+    .xbus_in                (xbus_in),
+    .xbus_out               (xbus_out),
+    .scan_en                (1'b0),
+    .scan_in                (20'd0),
+    .scan_out               (scan_out)
+  );
+
+  link_agent u_link (
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_n),
+    .frag_valid             (frag_valid),
+    .frag_data              (frag_data),
+    .frag_ready             (frag_ready),
+    .frag_result_valid      (frag_result_valid),
+    .frag_result_pass       (frag_result_pass),
+    .frag_result_late       (frag_result_late),
+    .frag_result_flush_done (frag_result_flush_done)
+  );
+
+  l2_model u_l2 (
+    .clk       (fabric_clk),
+    .rst_n     (fabric_rst_n),
+    .req_valid (fab_req_valid),
+    .req_ready (fab_req_ready),
+    .req_write (fab_req_write),
+    .req_last  (fab_req_last),
+    .req_id    (fab_req_id),
+    .req_addr  (fab_req_addr),
+    .req_data  (fab_req_data),
+    .rsp_valid (fab_rsp_valid),
+    .rsp_ready (fab_rsp_ready),
+    .rsp_id    (fab_rsp_id),
+    .rsp_last  (fab_rsp_last),
+    .rsp_data  (fab_rsp_data)
+  );
+
+  xbus_checker u_xbus (
+    .clk      (fabric_clk),
+    .xbus_in  (xbus_in),
+    .xbus_out (xbus_out)
+  );
+
+  // Core clock from the run's period
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Fabric clock at 1.25 ns. Every other cycle is 1 ps short so that its phase
+  // drifts through the core clock's instead of repeating every 5 ns.
+  initial begin
+    #0.37;
+    forever begin
+      fabric_clk = 1;
+      #0.625;
+      fabric_clk = 0;
+      #0.625;
+      fabric_clk = 1;
+      #0.625;
+      fabric_clk = 0;
+      #0.624;
+    end
+  end
+
+  // Stimulus state
+  stimulus_stream stimulus;
+  rop_ref_pkg::reference_model sent;
+  config_beat_t layout;
+  logic [255:0] last_quad;
+  int early_hit_cycles = -1;
+  int late_hit_cycles = -1;
+  string test_name;
+
+  // Waits
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_idle(int margin = IDLE_MARGIN_CYCLES);
+    int waited = 0;
+    int progress = u_link.outcomes + u_link.beats_taken + u_link.flushes_done;
+    while (!u_link.idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (u_link.outcomes + u_link.beats_taken + u_link.flushes_done != progress) begin
+        progress = u_link.outcomes + u_link.beats_taken + u_link.flushes_done;
+        waited = 0;
+      end
+      if (waited > IDLE_TIMEOUT_CYCLES) begin
+        fail("watchdog", $sformatf("no progress for %0d cycles: %0d beats queued, %0d half-quads in flight",
+                                   waited, u_link.send_queue.size(), u_link.half_quads_in_flight()));
+        end_run();
+      end
+    end
+    wait_core(margin);
+  endtask
+
+  // Beats
+  task automatic send_config(config_beat_t beat, int gap = 0);
+    beat.kind = KIND_CONFIG;
+    sent.apply_config(beat);
+    u_link.send(beat, gap);
+  endtask
+
+  task automatic send_quad(int quad_x, int quad_y, int row, logic [1:0] coverage, logic span_start,
+                           int texture_index, fragment_t left, fragment_t right, int gap = 0);
+    last_quad = link_beats::make_quad(quad_x, quad_y, row, coverage, span_start, texture_index, left, right);
+    u_link.send(last_quad, gap);
+  endtask
+
+  function automatic texture_desc_t make_texture(int slot, int log2_width, int log2_height,
+                                                 bit clamp_u, bit clamp_v);
+    texture_desc_t texture;
+    texture.base = TEXTURE_BASE + line_addr_t'(slot) * TEXTURE_STRIDE;
+    texture.log2_width = 4'(log2_width);
+    texture.log2_height = 4'(log2_height);
+    texture.clamp_u = clamp_u;
+    texture.clamp_v = clamp_v;
+    return texture;
+  endfunction
+
+  // Set the default layout: 16-tile pitches and four small textures
+  function automatic void default_layout(int depth_func, bit depth_write, int blend_mode);
+    layout = '0;
+    layout.kind = KIND_CONFIG;
+    layout.set_depth = 1;
+    layout.set_color = 1;
+    layout.set_texture = 4'hF;
+    layout.depth_func = 3'(depth_func);
+    layout.depth_write = depth_write;
+    layout.depth_base = DEPTH_BASE;
+    layout.depth_pitch_log2 = 4;
+    layout.blend_mode = 2'(blend_mode);
+    layout.color_base = COLOR_BASE;
+    layout.color_pitch_log2 = 4;
+    layout.texture[0] = make_texture(0, 5, 5, 0, 0);
+    layout.texture[1] = make_texture(1, 3, 4, 1, 0);
+    layout.texture[2] = make_texture(2, 4, 2, 0, 1);
+    layout.texture[3] = make_texture(3, 2, 3, 1, 1);
+  endfunction
+
+  // Change only the depth group of the current settings
+  task automatic send_depth(int depth_func, bit depth_write, int gap = 0);
+    config_beat_t beat = '0;
+    beat.set_depth = 1;
+    beat.depth_func = 3'(depth_func);
+    beat.depth_write = depth_write;
+    beat.depth_base = sent.settings.depth_base;
+    beat.depth_pitch_log2 = sent.settings.depth_pitch_log2;
+    send_config(beat, gap);
+  endtask
+
+  // Change only the blend mode of the current settings
+  task automatic send_blend(int blend_mode, int gap = 0);
+    config_beat_t beat = '0;
+    beat.set_color = 1;
+    beat.blend_mode = 2'(blend_mode);
+    beat.color_base = sent.settings.color_base;
+    beat.color_pitch_log2 = sent.settings.color_pitch_log2;
+    send_config(beat, gap);
+  endtask
+
+  // Preset depth tiles in both memories, each element drawn from the choices
+  function automatic void preset_depth(int x, int y, int width, int height, logic [23:0] choices [$]);
+    for (int tile_y = y / 4; tile_y <= (y + height - 1) / 4; tile_y++) begin
+      for (int tile_x = x / 4; tile_x <= (x + width - 1) / 4; tile_x++) begin
+        line_addr_t address = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), tile_x, tile_y);
+        line_t line;
+        for (int element = 0; element < 16; element++) begin
+          line[32*element +: 32] = {8'h00, choices[stimulus.below(choices.size())]};
+        end
+        l2_memory.write_line(address, line);
+        reference_memory.write_line(address, line);
+      end
+    end
+  endfunction
+
+  // Preset every texel of one descriptor in both memories
+  function automatic void preset_texture(texture_desc_t texture, logic [31:0] texel, bit scrambled);
+    int tiles_wide = 1 << (int'(texture.log2_width) - 2);
+    int tiles_high = 1 << (int'(texture.log2_height) - 2);
+    for (int tile_y = 0; tile_y < tiles_high; tile_y++) begin
+      for (int tile_x = 0; tile_x < tiles_wide; tile_x++) begin
+        line_addr_t address = tile_line(texture.base, int'(texture.log2_width) - 2, tile_x, tile_y);
+        line_t line;
+        for (int element = 0; element < 16; element++) begin
+          line[32*element +: 32] = scrambled ? scramble(texel ^ {address, element[5:0]}) : texel;
+        end
+        l2_memory.write_line(address, line);
+        reference_memory.write_line(address, line);
+      end
+    end
+  endfunction
+
+  // Mixed traffic over a region of quads, with repeats, neighbors and far jumps
+  task automatic send_random_traffic(int count, int quads_wide, int quads_high, int config_percent);
+    int quad_x = 0;
+    int quad_y = 0;
+    int row = 0;
+    for (int n = 0; n < count; n++) begin
+      logic [23:0] depth [2];
+      int texture_index = stimulus.below(4);
+      texture_desc_t texture = sent.settings.texture[texture_index];
+      int gap = stimulus.chance(10) ? stimulus.below(3) : 0;
+
+      case (stimulus.below(10))
+        0, 1, 2: begin
+          quad_x = stimulus.below(quads_wide);
+          quad_y = stimulus.below(quads_high);
+          row = stimulus.below(2);
+        end
+        3: begin
+          quad_x = (quad_x + 1) % quads_wide;
+        end
+        4, 5: begin
+          row = 1 - row;
+        end
+        6: begin
+          quad_y = (quad_y + 2) % quads_high;
+        end
+        default: begin
+        end
+      endcase
+
+      for (int i = 0; i < 2; i++) begin
+        depth[i] = stimulus.chance(50) ? 24'h400000 + 24'(stimulus.below(4)) : 24'(stimulus.next());
+      end
+
+      if (stimulus.chance(config_percent)) begin
+        case (stimulus.below(4))
+          0: send_depth(1 + stimulus.below(7), stimulus.below(2));
+          1: send_blend(stimulus.below(4));
+          2: send_depth(DEPTH_LEQUAL, 1);
+          default: begin
+            config_beat_t beat = '0;
+            beat.texture_invalidate = 1;
+            send_config(beat);
+          end
+        endcase
+      end
+
+      send_quad(quad_x, quad_y, row, stimulus.coverage(25), stimulus.chance(10), texture_index,
+                link_beats::make_fragment(depth[0], stimulus.coordinate(int'(texture.log2_width)),
+                              stimulus.coordinate(int'(texture.log2_height)), stimulus.color()),
+                link_beats::make_fragment(depth[1], stimulus.coordinate(int'(texture.log2_width)),
+                              stimulus.coordinate(int'(texture.log2_height)), stimulus.color()),
+                gap);
+    end
+  endtask
+
+  // Depth-cache hit latency on an idle slice, at the early and at the late point
+  task automatic measure_hit_latency();
+    quad_beat_t probe = last_quad;
+    config_beat_t restore = '0;
+
+    restore.set_depth = 1;
+    restore.depth_func = sent.settings.depth_func;
+    restore.depth_write = sent.settings.depth_write;
+    restore.depth_base = sent.settings.depth_base;
+    restore.depth_pitch_log2 = sent.settings.depth_pitch_log2;
+    probe.coverage = 2'b11;
+
+    // Repeat the last half-quad hidden until it is tested early
+    $display("[%0.1f ns] measuring the depth hit latency", $realtime);
+    wait_idle();
+    send_depth(DEPTH_NEVER, 0);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      u_link.send(probe);
+      wait_idle();
+    end
+    if (u_link.last_late) begin
+      fail("latency", "hidden probe on an idle slice was not tested early");
+    end
+    early_hit_cycles = u_link.last_latency;
+
+    // Make it visible early, which sets the bit, then repeat it for the late point
+    send_depth(DEPTH_ALWAYS, 0);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      u_link.send(probe);
+      wait_idle();
+    end
+    if (!u_link.last_late) begin
+      fail("latency", "visible probe after a visible early test was not tested late");
+    end
+    late_hit_cycles = u_link.last_latency;
+
+    send_config(restore);
+    // The late figure also holds the bypass and texture path between entry and the late point
+    $display("FIGURE depth_hit_cycles %0d", early_hit_cycles);
+    $display("FIGURE depth_hit_late_cycles %0d", late_hit_cycles);
+  endtask
+
+  // Flush and compare the L2 with the model's buffers
+  // Compare at the done pulse itself, since the L2 must hold every write-back by then
+  task automatic flush_and_compare(string step);
+    config_beat_t beat = '0;
+    beat.flush = 1;
+    send_config(beat);
+    wait_idle(0);
+    u_link.settle_memory();
+    $display("[%0.1f ns] flushed after %s", $realtime, step);
+    void'(compare_memories(l2_memory, reference_memory, "memory"));
+  endtask
+
+  // Report and stop
+  task automatic end_run();
+    $display("[%0.1f ns] %s: %0d beats taken, %0d outcomes (%0d late), %0d fragments", $realtime, test_name,
+             u_link.beats_taken, u_link.outcomes, u_link.late_outcomes, u_link.fragments);
+    $display("[%0.1f ns] %s: L2 took %0d reads and %0d writes, peak %0d reads outstanding per id, %0d xbus cycles checked",
+             $realtime, test_name, u_l2.reads_taken, u_l2.writes_taken, u_l2.peak_outstanding, u_xbus.compared);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    measure_hit_latency();
+    flush_and_compare("the final flush");
+    if (u_l2.reads.size() != 0 || u_l2.write_open) begin
+      fail("fabric", $sformatf("%0d reads unanswered or a write open after the final flush", u_l2.reads.size()));
+    end
+    if (u_link.outcomes == 0) begin
+      fail("result", "no outcome in the whole run");
+    end
+    end_run();
+  endtask
+
+  // Assert a reset for exactly the minimum width
+  task automatic pulse_core_reset();
+    $display("[%0.1f ns] core reset", $realtime);
+    core_rst_n = 0;
+    u_link.discard_in_flight();
+    sent.reset();
+    send_config(layout);
+    #(RESET_PULSE_NS);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_fabric_reset();
+    $display("[%0.1f ns] fabric reset with the L2 end of the port", $realtime);
+    fabric_rst_n = 0;
+    #(RESET_PULSE_NS);
+    fabric_rst_n = 1;
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    logic [23:0] layer_depth [4][2] = '{'{24'h800000, 24'h800000}, '{24'h400000, 24'hC00000},
+                                        '{24'h600000, 24'h200000}, '{24'hF00000, 24'hF00000}};
+    int fragments;
+    longint cycles;
+    int percent;
+
+    default_layout(DEPTH_LESS, 1, BLEND_ALPHA);
+    preset_depth(0, 0, 32, 32, '{24'hFFFFFF});
+    send_config(layout);
+    wait_idle();
+
+    u_link.announce("workload: 4 layers over 32 x 32 pixels");
+    fragments = u_link.fragments;
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int quad_y = 0; quad_y < 16; quad_y++) begin
+        for (int quad_x = 0; quad_x < 16; quad_x++) begin
+          for (int row = 0; row < 2; row++) begin
+            fragment_t fragment [2];
+            for (int i = 0; i < 2; i++) begin
+              int x = 2 * quad_x + i;
+              int y = 2 * quad_y + row;
+              fragment[i] = link_beats::make_fragment(layer_depth[layer][quad_y % 2] + 24'(x + y), 16'(8 * x),
+                                          16'(8 * y), scramble({8'(layer), 12'(x), 12'(y)}));
+            end
+            send_quad(quad_x, quad_y, row, 2'b11, quad_x == 0 && row == 0, 0, fragment[0], fragment[1]);
+          end
+        end
+      end
+    end
+    wait_idle();
+
+    fragments = u_link.fragments - fragments;
+    cycles = u_link.last_outcome_cycle - u_link.first_take_cycle;
+    percent = int'((100 * longint'(fragments)) / cycles);
+    $display("[%0.1f ns] workload: %0d fragments in %0d cycles", $realtime, fragments, cycles);
+    $display("FIGURE throughput_pct %0d", percent);
+  endtask
+
+  task automatic test_depth();
+    logic [23:0] choices [$] = '{24'h000000, 24'h400000, 24'h400001, 24'h7FFFFF, 24'hFFFFFF};
+    default_layout(DEPTH_LESS, 1, BLEND_REPLACE);
+    preset_depth(0, 0, 16, 8, choices);
+    send_config(layout);
+
+    for (int depth_func = 0; depth_func < 8; depth_func++) begin
+      for (int depth_write = 0; depth_write < 2; depth_write++) begin
+        u_link.announce($sformatf("depth: function %0d, writes %0d", depth_func, depth_write));
+        send_depth(depth_func, depth_write);
+        for (int n = 0; n < 64; n++) begin
+          logic [1:0] coverage = stimulus.chance(5) ? 2'b00 : stimulus.coverage(40);
+          send_quad(stimulus.below(8), stimulus.below(4), stimulus.below(2), coverage, stimulus.chance(20),
+                    0,
+                    link_beats::make_fragment(choices[stimulus.below(5)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                  stimulus.color()),
+                    link_beats::make_fragment(choices[stimulus.below(5)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                  stimulus.color()),
+                    stimulus.below(2));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_blend();
+    default_layout(DEPTH_ALWAYS, 0, BLEND_REPLACE);
+    preset_depth(0, 0, 16, 16, '{24'h000000});
+    preset_texture(layout.texture[1], 32'hFFFF_FFFF, 0);
+    send_config(layout);
+
+    for (int blend_mode = 0; blend_mode < 4; blend_mode++) begin
+      u_link.announce($sformatf("blend: mode %0d", blend_mode));
+      send_blend(blend_mode);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int quad_y = 0; quad_y < 8; quad_y++) begin
+          for (int quad_x = 0; quad_x < 8; quad_x++) begin
+            for (int row = 0; row < 2; row++) begin
+              int texture_index = stimulus.below(2);
+              texture_desc_t texture = sent.settings.texture[texture_index];
+              send_quad(quad_x, quad_y, row, stimulus.coverage(20), row == 0, texture_index,
+                        link_beats::make_fragment(24'h0, stimulus.coordinate(int'(texture.log2_width)),
+                                      stimulus.coordinate(int'(texture.log2_height)), stimulus.color()),
+                        link_beats::make_fragment(24'h0, stimulus.coordinate(int'(texture.log2_width)),
+                                      stimulus.coordinate(int'(texture.log2_height)), stimulus.color()));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Each pixel of a 32 x 32 region samples once, with a random descriptor
+  task automatic texture_region(int quad_y_offset);
+    for (int quad_y = 0; quad_y < 16; quad_y++) begin
+      for (int quad_x = 0; quad_x < 16; quad_x++) begin
+        for (int row = 0; row < 2; row++) begin
+          int texture_index = stimulus.below(4);
+          texture_desc_t texture = sent.settings.texture[texture_index];
+          logic [15:0] u = stimulus.coordinate(int'(texture.log2_width));
+          logic [15:0] v = stimulus.coordinate(int'(texture.log2_height));
+          logic [15:0] u_right = stimulus.chance(50) ? u + 16'(stimulus.below(24)) :
+                                                       stimulus.coordinate(int'(texture.log2_width));
+          send_quad(quad_x, quad_y + quad_y_offset, row, 2'b11, row == 0, texture_index,
+                    link_beats::make_fragment(24'h0, u, v, 32'hFFFF_FFFF),
+                    link_beats::make_fragment(24'h0, u_right, v + 16'(stimulus.below(20)), 32'hFFFF_FFFF));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_texture();
+    config_beat_t beat = '0;
+    default_layout(DEPTH_ALWAYS, 0, BLEND_REPLACE);
+    layout.texture[0] = make_texture(0, 8, 6, 0, 0);
+    layout.texture[1] = make_texture(1, 2, 2, 1, 1);
+    layout.texture[2] = make_texture(2, 10, 3, 1, 0);
+    layout.texture[3] = make_texture(3, 4, 10, 0, 1);
+    preset_depth(0, 0, 32, 64, '{24'h000000});
+    send_config(layout);
+
+    u_link.announce("texture: 256 x 64 repeat, 4 x 4 clamp, 1024 x 8 and 16 x 1024 mixed");
+    texture_region(0);
+
+    u_link.announce("texture: descriptors 1 and 2 replaced");
+    beat.set_texture = 4'b0110;
+    beat.texture[1] = make_texture(4, 3, 8, 0, 1);
+    beat.texture[2] = make_texture(5, 8, 8, 1, 1);
+    send_config(beat);
+    texture_region(16);
+  endtask
+
+  task automatic test_hazards();
+    int depth_funcs [3] = '{DEPTH_LESS, DEPTH_LEQUAL, DEPTH_GEQUAL};
+    int blend_modes [3] = '{BLEND_ADD, BLEND_ALPHA, BLEND_MULTIPLY};
+    logic [23:0] choices [$] = '{24'h100000, 24'h200000, 24'h300000, 24'h400000, 24'h500000};
+    default_layout(DEPTH_LESS, 1, BLEND_ADD);
+    preset_depth(0, 0, 16, 8, '{24'h300000});
+    send_config(layout);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      send_depth(depth_funcs[phase], 1);
+      send_blend(blend_modes[phase]);
+      for (int gap = 0; gap < 3; gap++) begin
+        u_link.announce($sformatf("hazards: function %0d, blend %0d, same pixels at a distance of %0d cycles",
+                                  depth_funcs[phase], blend_modes[phase], gap + 1));
+        for (int burst = 0; burst < 16; burst++) begin
+          int quad_x = stimulus.below(8);
+          int quad_y = stimulus.below(4);
+          int row = stimulus.below(2);
+          for (int n = 0; n < 3; n++) begin
+            send_quad(quad_x, quad_y, row, stimulus.coverage(20), 0, stimulus.below(2),
+                      link_beats::make_fragment(choices[stimulus.below(5)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                    stimulus.color()),
+                      link_beats::make_fragment(choices[stimulus.below(5)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                    stimulus.color()),
+                      gap);
+          end
+          // Touch the neighboring word of the same line
+          send_quad(quad_x ^ 1, quad_y, row, 2'b11, 0, 0,
+                    link_beats::make_fragment(choices[stimulus.below(5)], 16'h0, 16'h0, stimulus.color()),
+                    link_beats::make_fragment(choices[stimulus.below(5)], 16'h0, 16'h0, stimulus.color()),
+                    gap);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_predict();
+    int lengths [8] = '{1, 2, 3, 4, 6, 9, 14, 20};
+    logic [23:0] visible_depth = 24'h700000;
+    int quad_x = 0;
+    int quad_y = 0;
+    default_layout(DEPTH_LESS, 1, BLEND_ALPHA);
+    layout.depth_pitch_log2 = 5;
+    layout.color_pitch_log2 = 5;
+    preset_depth(0, 0, 128, 64, '{24'h800000});
+    send_config(layout);
+
+    for (int segment = 0; segment < 48; segment++) begin
+      bit visible = segment % 2 == 0;
+      int length = lengths[stimulus.below(8)];
+      for (int n = 0; n < length; n++) begin
+        fragment_t fragment [2];
+        if (stimulus.chance(40)) begin
+          quad_x = stimulus.below(64);
+          quad_y = stimulus.below(32);
+        end else begin
+          quad_x = (quad_x + 1) % 64;
+        end
+        for (int i = 0; i < 2; i++) begin
+          visible_depth = visible_depth - 24'd1;
+          fragment[i] = link_beats::make_fragment(visible ? visible_depth : 24'hF00000, 16'(stimulus.next()),
+                                      16'(stimulus.next()), stimulus.color());
+        end
+        send_quad(quad_x, quad_y, stimulus.below(2), stimulus.coverage(20), n == 0, stimulus.below(4),
+                  fragment[0], fragment[1]);
+      end
+    end
+  endtask
+
+  // Narrow strips on a 1024-pixel-wide target, whose tiles share cache entries
+  logic [23:0] strip_depth = 24'h800000;
+
+  task automatic send_strips(int passes);
+    int strip_quads [5] = '{0, 16, 32, 256, 498};
+    for (int pass = 0; pass < passes; pass++) begin
+      u_link.announce($sformatf("alias: pass %0d over 5 strips 64 pixels tall", pass));
+      for (int quad_y = 0; quad_y < 32; quad_y++) begin
+        for (int strip = 0; strip < 5; strip++) begin
+          for (int row = 0; row < 2; row++) begin
+            bit hidden = stimulus.chance(10);
+            strip_depth = strip_depth - 24'd1;
+            send_quad(strip_quads[strip], quad_y, row, stimulus.coverage(15), quad_y == 0, stimulus.below(4),
+                      link_beats::make_fragment(hidden ? 24'hFFFFFF : strip_depth, 16'(stimulus.next()), 16'(stimulus.next()),
+                                    stimulus.color()),
+                      link_beats::make_fragment(hidden ? 24'hFFFFFF : strip_depth, 16'(stimulus.next()), 16'(stimulus.next()),
+                                    stimulus.color()));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void alias_layout(int blend_mode);
+    default_layout(DEPTH_LESS, 1, blend_mode);
+    layout.depth_pitch_log2 = 8;
+    layout.color_pitch_log2 = 8;
+    preset_depth(0, 0, 1024, 64, '{24'hFFFFFF});
+  endfunction
+
+  task automatic test_alias();
+    alias_layout(BLEND_ADD);
+    send_config(layout);
+    send_strips(3);
+  endtask
+
+  task automatic test_config();
+    config_beat_t beat;
+    texture_desc_t texture;
+    logic [23:0] choices [$] = '{24'h200000, 24'h300000, 24'h300001, 24'h500000};
+
+    default_layout(DEPTH_LESS, 1, BLEND_ALPHA);
+    preset_depth(0, 0, 64, 16, '{24'h300000});
+    send_config(layout);
+
+    // Settings change between half-quads of one span
+    u_link.announce("config: settings inside one span");
+    for (int step = 0; step < 6; step++) begin
+      for (int n = 0; n < 8; n++) begin
+        send_quad(n % 4, step % 4, n % 2, stimulus.coverage(20), step == 0 && n == 0, stimulus.below(4),
+                  link_beats::make_fragment(choices[stimulus.below(4)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                stimulus.color()),
+                  link_beats::make_fragment(choices[stimulus.below(4)], 16'(stimulus.next()), 16'(stimulus.next()),
+                                stimulus.color()));
+      end
+      beat = '0;
+      case (step)
+        0: begin
+          beat.set_depth = 1;
+          beat.depth_func = DEPTH_GEQUAL;
+          beat.depth_write = 1;
+          beat.depth_base = DEPTH_BASE;
+          beat.depth_pitch_log2 = 4;
+        end
+        1: begin
+          beat.set_color = 1;
+          beat.blend_mode = BLEND_ADD;
+          beat.color_base = COLOR_BASE;
+          beat.color_pitch_log2 = 4;
+        end
+        2: begin
+          beat.set_texture = 4'b0001;
+          beat.texture[0] = make_texture(6, 3, 3, 1, 0);
+          beat.texture[1] = make_texture(7, 9, 9, 0, 0);
+        end
+        3: begin
+        end
+        4: begin
+          beat.set_depth = 1;
+          beat.depth_func = DEPTH_NOTEQUAL;
+          beat.depth_write = 1;
+          beat.depth_base = DEPTH_BASE + 26'h100;
+          beat.depth_pitch_log2 = 4;
+          beat.set_color = 1;
+          beat.blend_mode = BLEND_MULTIPLY;
+          beat.color_base = COLOR_BASE + 26'h100;
+          beat.color_pitch_log2 = 4;
+          beat.set_texture = 4'b1010;
+          beat.texture[1] = make_texture(8, 5, 2, 0, 1);
+          beat.texture[3] = make_texture(9, 2, 6, 1, 0);
+        end
+        default: begin
+          beat.set_depth = 1;
+          beat.depth_func = DEPTH_LESS;
+          beat.depth_write = 1;
+          beat.depth_base = 26'h3FF_FFF8;
+          beat.depth_pitch_log2 = 4;
+          beat.set_color = 1;
+          beat.blend_mode = BLEND_ALPHA;
+          beat.color_base = 26'h3FF_FF00;
+          beat.color_pitch_log2 = 4;
+        end
+      endcase
+      send_config(beat);
+      if (step == 4) begin
+        layout.depth_base = DEPTH_BASE + 26'h100;
+        preset_depth(0, 0, 64, 16, choices);
+      end
+      if (step == 5) begin
+        layout.depth_base = 26'h3FF_FFF8;
+        preset_depth(0, 0, 64, 16, choices);
+      end
+    end
+
+    // Flush right behind the last half-quad
+    u_link.announce("config: flush right after the last half-quad");
+    flush_and_compare("a flush right after the last half-quad");
+
+    // Change the texels behind the texture cache, then invalidate
+    u_link.announce("config: texture invalidate after the texels changed");
+    texture = sent.settings.texture[0];
+    for (int n = 0; n < 8; n++) begin
+      send_quad(n, 0, 0, 2'b11, n == 0, 0,
+                link_beats::make_fragment(24'h0, 16'(16 * n), 16'h0018, stimulus.color()),
+                link_beats::make_fragment(24'h0, 16'(16 * n + 8), 16'h0020, stimulus.color()));
+    end
+    flush_and_compare("the first texture pass");
+    preset_texture(texture, 32'h5A5A_0000, 1);
+    beat = '0;
+    beat.texture_invalidate = 1;
+    send_config(beat);
+    for (int n = 0; n < 8; n++) begin
+      send_quad(n, 1, 0, 2'b11, n == 0, 0,
+                link_beats::make_fragment(24'h0, 16'(16 * n), 16'h0018, stimulus.color()),
+                link_beats::make_fragment(24'h0, 16'(16 * n + 8), 16'h0020, stimulus.color()));
+    end
+    flush_and_compare("the pass after the invalidate");
+
+    // Invalidate right behind texture misses, and every group in one packet
+    u_link.announce("config: invalidate behind misses, one packet with every group");
+    default_layout(DEPTH_LEQUAL, 1, BLEND_ADD);
+    layout.texture[2] = make_texture(10, 10, 10, 0, 0);
+    layout.texture_invalidate = 1;
+    layout.flush = 1;
+    send_config(layout);
+    layout.texture_invalidate = 0;
+    layout.flush = 0;
+    for (int n = 0; n < 24; n++) begin
+      send_quad(stimulus.below(16), stimulus.below(8), stimulus.below(2), 2'b11, 0, 2,
+                link_beats::make_fragment(24'h200000, 16'(stimulus.next()), 16'(stimulus.next()), stimulus.color()),
+                link_beats::make_fragment(24'h200000, 16'(stimulus.next()), 16'(stimulus.next()), stimulus.color()));
+      if (n % 8 == 7) begin
+        beat = '0;
+        beat.texture_invalidate = 1;
+        send_config(beat);
+      end
+    end
+    flush_and_compare("the invalidates behind misses");
+  endtask
+
+  task automatic test_core_reset();
+    int waited = 0;
+    alias_layout(BLEND_ADD);
+    send_config(layout);
+    send_strips(2);
+
+    // Stall the L2 with write-backs queued, then reset while one is offered
+    while (u_l2.writes_taken < 4) begin
+      wait_fabric(1);
+      give_up_after(waited, "write-back");
+    end
+    u_l2.hold_ready = 1;
+    wait_fabric(40);
+    while (!(fab_req_valid && fab_req_write)) begin
+      u_l2.hold_ready = 0;
+      wait_fabric(1);
+      u_l2.hold_ready = 1;
+      wait_fabric(2);
+      give_up_after(waited, "write-back offered");
+    end
+    #0.31;
+    pulse_core_reset();
+    send_strips(1);
+    wait_core(6);
+    u_l2.hold_ready = 0;
+
+    // Reset again while fills are outstanding
+    wait_reads_outstanding(3);
+    #0.57;
+    pulse_core_reset();
+    send_strips(1);
+  endtask
+
+  // Stop the run when the traffic that a test waits for never comes
+  task automatic give_up_after(inout int waited, input string what);
+    waited++;
+    if (waited > IDLE_TIMEOUT_CYCLES) begin
+      fail("watchdog", $sformatf("no %s after %0d fabric cycles", what, waited));
+      end_run();
+    end
+  endtask
+
+  // Wait until the L2 holds the given number of unanswered reads, or give up
+  // after a while when the traffic keeps fewer in flight
+  task automatic wait_reads_outstanding(int count);
+    for (int cycle = 0; cycle < 200 && u_l2.reads.size() < count; cycle++) begin
+      wait_fabric(1);
+    end
+  endtask
+
+  // Reset the fabric side right after the third next first beat of a write (the
+  // L2 holds half of it) or of a response (the slice holds half of the fill)
+  task automatic fabric_reset_after_first_beat(bit response);
+    int count = response ? u_l2.first_response_beats : u_l2.first_write_beats;
+    int waited = 0;
+    while ((response ? u_l2.first_response_beats : u_l2.first_write_beats) <= count + 2) begin
+      @(posedge fabric_clk);
+      #0.2;
+      give_up_after(waited, response ? "response" : "write-back");
+    end
+    pulse_fabric_reset();
+  endtask
+
+  task automatic test_fabric_reset();
+    alias_layout(BLEND_ALPHA);
+    send_config(layout);
+    send_strips(3);
+
+    // Reset between the two beats of a write, then of a response
+    fabric_reset_after_first_beat(0);
+    wait_fabric(30);
+    fabric_reset_after_first_beat(1);
+
+    // Reset with several reads outstanding
+    wait_fabric(30);
+    wait_reads_outstanding(3);
+    #0.43;
+    pulse_fabric_reset();
+  endtask
+
+  // Random link gaps, L2 ready and response gaps in percent, and the L2 latency
+  task automatic set_stalls(int gap_percent, int ready_percent, int response_gap_percent,
+                            int latency, int latency_spread);
+    u_link.gap_percent = gap_percent;
+    u_l2.ready_percent = ready_percent;
+    u_l2.response_gap_percent = response_gap_percent;
+    u_l2.latency = latency;
+    u_l2.latency_spread = latency_spread;
+  endtask
+
+  task automatic test_backpressure();
+    default_layout(DEPTH_LEQUAL, 1, BLEND_ALPHA);
+    layout.depth_pitch_log2 = 5;
+    layout.color_pitch_log2 = 5;
+    preset_depth(0, 0, 128, 64, '{24'h400000, 24'h400002, 24'hFFFFFF});
+    send_config(layout);
+    set_stalls(30, 60, 30, 4, 20);
+    send_random_traffic(800, 64, 32, 2);
+  endtask
+
+  // Let exactly one request beat through a held L2
+  task automatic release_one_beat();
+    u_l2.hold_ready = 0;
+    @(posedge fabric_clk);
+    #0.3;
+    u_l2.hold_ready = 1;
+    @(posedge fabric_clk);
+    #0.3;
+  endtask
+
+  // Hold the L2 and pass other beats one at a time until the first beat of the
+  // given write-back is offered
+  task automatic hold_until_write_offered(line_addr_t address);
+    int waited = 0;
+    u_l2.hold_ready = 1;
+    wait_fabric(2);
+    #0.3;
+    while (!(fab_req_valid && fab_req_write && !fab_req_last && fab_req_id == ID_DEPTH &&
+             fab_req_addr == address)) begin
+      if (fab_req_valid) begin
+        release_one_beat();
+      end else begin
+        @(posedge fabric_clk);
+        #0.3;
+      end
+      give_up_after(waited, $sformatf("write-back of line 0x%07h", address));
+    end
+  endtask
+
+  function automatic fragment_t plain_fragment(logic [23:0] depth);
+    return link_beats::make_fragment(depth, 16'h0010, 16'h0010, 32'h80FF_4020);
+  endfunction
+
+  task automatic send_pair(int quad_y, logic [23:0] depth, int gap = 0);
+    send_quad(0, quad_y, 0, 2'b11, 0, 0, plain_fragment(depth), plain_fragment(depth), gap);
+  endtask
+
+  task automatic test_spare();
+    line_addr_t line_a = DEPTH_BASE;
+    default_layout(DEPTH_LESS, 1, BLEND_ADD);
+    preset_depth(0, 0, 16, 48, '{24'h800000});
+    send_config(layout);
+
+    // Same pixels 1, 2 and 3 cycles apart on an idle slice with the line present
+    u_link.announce("spare: depth pipeline model cases");
+    for (int depth_func = 0; depth_func < 2; depth_func++) begin
+      send_depth(depth_func == 0 ? DEPTH_LESS : DEPTH_NOTEQUAL, 1);
+      for (int gap = 0; gap < 3; gap++) begin
+        logic [23:0] first = 24'h700000 - 24'(16 * (3 * depth_func + gap));
+        send_pair(2, 24'hFFFFFF);
+        wait_idle();
+        send_pair(2, first);
+        send_pair(2, (depth_func == 0) ? first + 24'd1 : first, gap);
+        wait_idle();
+      end
+    end
+
+    // Two back-to-back misses on lines of one depth entry
+    send_depth(DEPTH_LESS, 1);
+    send_pair(6, 24'h600000);
+    send_pair(6 + 16, 24'h600000);
+    send_pair(6, 24'h600001);
+    send_pair(6 + 16, 24'h5FFFFF);
+    wait_idle();
+
+    // Write-back of line A split by a core reset, the L2 taking its second beat
+    // during the reset
+    u_link.announce("spare: L2 protocol model case");
+    send_pair(0, 24'h700000);
+    send_pair(16, 24'h700000);
+    hold_until_write_offered(line_a);
+    release_one_beat();
+    u_l2.hold_ready = 0;
+    pulse_core_reset();
+
+    // Rewrite line A, then hold its next write-back through a fabric reset
+    send_pair(0, 24'h780000);
+    send_pair(0, 24'h600000);
+    send_pair(16, 24'h600000);
+    hold_until_write_offered(line_a);
+    pulse_fabric_reset();
+    u_l2.hold_ready = 0;
+
+    // Read line A back after both resets
+    send_pair(0, 24'h680000);
+    wait_idle();
+
+    u_link.announce("spare: mixed traffic");
+    default_layout(DEPTH_LEQUAL, 1, BLEND_ALPHA);
+    layout.depth_pitch_log2 = 6;
+    layout.color_pitch_log2 = 6;
+    layout.texture[0] = make_texture(0, 8, 8, 0, 1);
+    layout.depth_base = DEPTH_BASE + 26'h1000;
+    preset_depth(0, 0, 256, 64, '{24'h400000, 24'h400001, 24'h400003, 24'h000000, 24'hFFFFFF});
+    send_config(layout);
+    set_stalls(10, 85, 10, 8, 8);
+    send_random_traffic(500, 128, 32, 3);
+  endtask
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog", "run did not finish in time");
+    end_run();
+  end
+
+  // Run one test
+  initial begin
+    int seed = 1;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(scramble(32'(seed)) ^ 32'h51CE_0000);
+    create_memories();
+    sent = new(reference_memory);
+    $display("[%0.1f ns] test %s, seed %0d, core period %0.3f ns", $realtime, test_name, seed, core_period_ns);
+
+    // Power-up reset, released in each domain at its own time
+    #10.3;
+    core_rst_n = 1;
+    #1.1;
+    fabric_rst_n = 1;
+    u_link.check_reset_gating = 1;
+    u_l2.check_reset_gating = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "depth": test_depth();
+      "blend": test_blend();
+      "texture": test_texture();
+      "hazards": test_hazards();
+      "predict": test_predict();
+      "alias": test_alias();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "backpressure": test_backpressure();
+      "spare": test_spare();
+      default: begin
+        fail("bench", $sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
