@@ -1,0 +1,151 @@
+Design review
+=============
+
+The first architecture was reviewed before any design work by reading it in three
+independent parts: ordinary operation, limits with errors and mode changes, and
+budgets. Each finding below has a failing case that the reviewers worked through
+step by step. Its fix is part of the specification, and the last column names the
+testbench run (``+test=NAME``), model or run record that covers it. The later change
+of ``frag_in`` to three cycles was reviewed in the same way and is the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the index from the low line-address bits, a texture 256 texels wide maps
+       the tile below any tile to the same entry, so a footprint from texel row 3
+       needs two lines in one entry.
+     - serious
+     - index by tile u[2:0] and v[2:0], full line address in the tag, kept tag
+       results cleared when a fill writes their entry
+     - ``test=texture``
+   * - R2
+     - On a 1024-pixel target, an entry prefetch evicts a depth line that an older
+       half-quad still has to test and write at the late point.
+     - serious
+     - pins counted per index until the last write, a miss on a pinned index waits,
+       an eviction read waits for writes in flight, depth and color indexed by tile
+     - depth pipeline model (``make model``), ``test=alias``
+   * - R3
+     - A configuration packet changes the depth function or blend mode under older
+       half-quads still in flight, and a flush writes back before their writes land.
+     - serious
+     - configuration waits until every older half-quad has left blend, flush done only
+       after the L2 accepted the last beat, texture invalidate after outstanding fills
+     - ``test=config``
+   * - R4
+     - One color miss per tile costs a fill round trip of 14 core cycles plus the L2
+       latency, which drops a visible run far below 75% of peak.
+     - serious
+     - lookahead queue that checks depth and color tags and requests fills ahead of
+       both test points, up to four reads outstanding per cache, misses counted
+     - ``test=workload``, which prints the throughput with misses
+   * - R5
+     - After a fabric reset alone, a half-accepted write-back is neither completed nor
+       sent again, and a read answered after the reset is matched to a new request.
+     - serious
+     - L2 end of the port reset with ``fabric_rst_n``, write-backs held until their
+       acceptance is reported, unreported write-backs and unanswered reads sent again
+       in their first order
+     - message model (``make model``), ``test=fabric_reset``
+   * - R6
+     - The first beat of a write-back crosses, then a core reset stops the second, and
+       the L2 is left in the middle of a write.
+     - serious
+     - ``fabric_if`` offers a write only when both beats are in its own buffer, which
+       emptying the FIFO leaves alone
+     - message model, ``test=core_reset``
+   * - R7
+     - A short core reset clears the core end of a crossing FIFO first, which then
+       reads stale entries against the old write pointer of the fabric end.
+     - serious
+     - each FIFO end reset by either pin and released on its own clock, minimum
+       pulse of 3.75 ns, outstanding-read count on ``fabric_rst_n`` alone
+     - ``test=core_reset`` and ``test=fabric_reset`` with minimum pulses, sign-off
+       ``crossings`` check
+   * - R8
+     - The pass-through bus has no ready, so beats sent while its stages are held in
+       a fabric reset are lost.
+     - serious
+     - the two stages have no reset and always delay by two fabric cycles
+     - pass-through check in every testbench run, including both reset runs
+   * - R9
+     - Tile address with a pitch multiply, tag read and compare, and SRAM address in
+       one depth cycle come to about 1.3 ns at the slow corner.
+     - serious
+     - address stage of its own in ``frag_in``, pitches as powers of two with no
+       multiply
+     - run 002, where the depth SRAM read address met with 265 ps of slack at the
+       slow corner
+   * - R10
+     - At 52% utilization the core is about 110 um high, and columns of four macros
+       need 112 um plus a corridor.
+     - serious
+     - columns of at most three macros, pass-through bus on M6 over the macros,
+       floorplan redrawn to the outline fixed at RTL freeze
+     - floorplan check in CI, run 002 (three macros a column at 157.7 um core
+       height)
+   * - R11
+     - At about 1.6 W/mm2, twice that over back-to-back SRAM columns, one feed point a
+       bump at 50 um reads 2.7% of static drop or more.
+     - serious
+     - each rail's bumps 40 um apart and fed across each pad, denser straps over
+       macro columns, no back-to-back columns
+     - ``ir`` check of the full sign-off run, pending for the next milestone
+   * - R12
+     - Each color bank holds two words of a line, so a color eviction cannot read
+       the line in one cycle.
+     - minor
+     - two read cycles per color eviction on the read port of blend, bank = word
+       bits [1:0]
+     - ``test=alias``, ``test=workload``
+   * - R13
+     - A texture whose size is not a power of two puts two lines of one footprint
+       in one entry at the repeat seam.
+     - minor
+     - texture sizes are powers of two from 4 to 1024
+     - seam cases of ``test=texture``
+   * - R14
+     - The late fail is known three cycles after the test starts, so a drain costs
+       15 cycles and not 12.
+     - minor
+     - drain budgeted at 15 cycles in the throughput estimate
+     - ``test=predict``, ``test=workload``
+   * - R15
+     - A port takes one transfer at the first edge of its domain's reset.
+     - minor
+     - valid and ready outputs gated by the synchronized reset after the port
+       register
+     - ``test=core_reset`` and ``test=fabric_reset``, which check that no transfer
+       completes during a reset
+   * - R16
+     - Hold buffers on SRAM inputs, port buffers and flop hold buffers take about
+       10,000 instances that the cell plan did not hold.
+     - minor
+     - buffers planned on their own line, lane shares shown, estimates replaced by
+       the first synthesis
+     - run 001, which counted 93,039 cells at one lane, about 1.9 times the plan
+   * - ``frag_in``
+     - The lookahead check in one cycle (tag read through the flush select, compare,
+       accept and the enables of 271-bit registers) missed the core clock by 250 ps in
+       run 002. Reviewed as changed, it shows no failing case beyond its rate, since
+       the check now takes one half-quad every two cycles, which holds a two-lane
+       build to half of its peak.
+     - minor, because ``LANES`` = 1 is the built configuration and its peak is one
+       half-quad every two cycles
+     - address stage, entry read and check in three cycles, entry at edge 3, outcome
+       3 cycles after entry and 6 after the link transfer, a failed check repeats
+       both of its cycles, the flush scan has its own lookup
+     - ``depth_hit_cycles`` in every testbench run, latency assertion in the RTL,
+       the depth pipeline model once ``make model`` passes with its two-cycle check
+
+The runs ``test=depth``, ``test=blend``, ``test=hazards`` and ``test=backpressure``
+cover the arithmetic, the forwarding distances of one to three cycles and stalls on
+every port, and ``test=spare`` carries mixed traffic. None of them answers a single
+finding. Each counterexample that a model finds becomes a case in ``test=spare``.

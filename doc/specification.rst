@@ -1,0 +1,601 @@
+Thunersee-ROP specification
+===========================
+
+Thunersee-ROP is one pixel backend slice of a phone GPU that carries eight such
+slices, one for each shader cluster. The slice takes 2x2 fragment quads from the
+rasterizer, half a quad per beat, and tests their depth with the selective early
+test of "A pixel pipeline architecture with selective z-test scheme for 3D graphics
+processors" (sections 3.1 and 3.2). It then filters one texture bilinearly, blends
+into the color buffer and reports the depth outcome of every half-quad. Depth,
+color and texture data are held in three small caches that fill from the GPU L2
+over a fabric port. The 256-bit export bus of a neighboring cluster crosses the
+block from west to east on the fabric clock.
+
+The top module is ``rop_slice``. It is built on ASAP7 for 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C) with the team's own Yosys and OpenROAD flow. Everything
+that is seen at the ports, such as packet formats, memory layout, arithmetic,
+ordering and the effect of each reset, is given in the Thunersee-ROP interface
+document. This document describes how the slice is built to meet it.
+
+Levels, clocks, resets and modes
+--------------------------------
+
+The slice is hardened as one flat level, because a partition would add a sign-off
+level, flat timing and a split of the IR-drop limit without saving run time.
+
+=============================  ==================================================================
+item                           name and value
+=============================  ==================================================================
+top module and sign-off level  ``rop_slice``
+core clock                     ``core_clk``, 1.000 ns in ``func``, 10 ns in ``shift``
+fabric clock                   ``fabric_clk``, 1.250 ns in ``func``, 10 ns in ``shift``
+resets                         ``core_rst_n`` and ``fabric_rst_n``, active low
+modes                          ``func`` (``scan_en`` at 0), ``shift`` (``scan_en`` at 1, 100 MHz)
+sizing parameter               ``LANES``, the number of texture, filter and blend lanes, built at 1
+=============================  ==================================================================
+
+The two clocks are asynchronous. Each reset is asserted asynchronously and released
+through a reset synchronizer on its own clock.
+
+Every register except those of the reset synchronizers has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset. Datapath registers
+carry no reset. SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_1r1w_64x64``, ``clock_gate``, ``sync_bit``, ``reset_sync`` and ``async_fifo``.
+
+Units
+-----
+
+A half-quad enters ``frag_in`` at the north of the block center and is checked
+there against the depth and color tags. It travels west for texturing, returns to
+the center for the late test and goes east to blend, while misses go south to the
+fabric port. The planned cell counts are at two lanes (one lane's share in
+brackets). The first synthesis was flat, so it shows flip-flops by unit only where
+the register widths give them (run 001).
+
+================  =============================================================  =============  ===========================
+unit              function                                                       planned        run 001, one lane
+================  =============================================================  =============  ===========================
+``frag_in``       link register, decode, settings, address stage, check, queue   3,500          queue 4,336 flops
+``depth_unit``    prediction bit, both test points, test pipeline, forwarding    4,000
+``depth_cache``   64 lines, tag lookups, pins, 8 banks, fill, eviction           6,000
+``tex_addr``      wrap, texel addresses, bilinear weights                        1,300 (650)    half-quad carried along
+``tex_cache``     64 lines, tag lookups, 8 banks, crossbar                       7,500          the texture path,
+``tex_filter``    bilinear filter of four RGBA8 texels                           4,600 (2,300)  2,710 flops
+``blend_unit``    modulate, blend, color read-modify-write with forwarding       4,500 (2,250)
+``color_cache``   32 lines, tag lookups, pins, 4 banks, fill, eviction           3,500
+``l2_port``       arbitration, outstanding list, replay buffer, crossing FIFOs   4,500          replay buffer and response
+                                                                                                FIFO, about 5,100 flops
+``fabric_if``     two-beat write buffer, port registers, outstanding-read count  3,000
+``xbus_pipe``     the two pass-through stages                                    520
+logic                                                                            about 43,000
+buffers           port 1,400, SRAM input hold and short paths 8,000, clock 500   about 10,000
+total, one lane                                                                  about 48,000   93,039 cells, 22,246 flops
+total, two lanes                                                                 about 53,000   104,700 cells, 23,442 flops
+================  =============================================================  =============  ===========================
+
+Run 001 gives 17,824 um2 with the macros at one lane and 19,416 um2 at two.
+
+The one-lane slice is about 1.9 times the planned count. Most of the difference is
+in flip-flops, because the plan did not count the width of the registers that carry a
+whole half-quad. The lookahead queue, the texture stages and the replay buffer with
+the response FIFO alone hold about 12,000 flops, and their selects and enables come
+on top. No function was removed to reach these figures.
+
+Depth pipeline
+~~~~~~~~~~~~~~
+
+Edge 0 is the clock edge at which the link transfer happens. ``frag_in`` spends
+three cycles on a half-quad, and the depth unit gives the outcome three cycles after
+the half-quad enters it. The table shows an idle slice with the depth line present.
+
+======  ===============  ==============================================================================
+cycle   unit             work, registered at the end of the cycle
+======  ===============  ==============================================================================
+edge 0  ``frag_in``      link register loads the beat
+1       ``frag_in``      address stage: tile row address, indexes and word by shifts and adds
+2       ``frag_in``      column added to the line, each cache reads the entry of the index
+3       ``frag_in``      lookahead check from the stored entry, depth unit entry at edge 3
+4       ``depth_unit``   stage 1: line-ready check, SRAM read address to the banks
+5       ``depth_cache``  stage 2: SRAM read and 8:1 bank select
+6       ``depth_unit``   stage 3: forwarding and compare, outcome register at edge 6
+======  ===============  ==============================================================================
+
+Only stage 1 can hold a test, either while its line is not filled or for an
+eviction read, which is announced a cycle ahead so that no new test is started into
+it. Stages 2 and 3 never stall, so every hit gives its outcome exactly 3 cycles
+after it enters the depth unit, against the limit of 4. An RTL assertion checks
+that no hit is held at the line-ready check, at either test point. The testbench
+measures from the link transfer and subtracts the 3 cycles of ``frag_in``.
+
+Lookahead check and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fills are requested ahead of both test points, so that they overlap with each other
+and with any stall. The depth and color caches keep this state.
+
+=========  =====  ==========  ===========================================================
+register   width  kept for    meaning
+=========  =====  ==========  ===========================================================
+tag        26     each line   full line address
+valid      1      each line   the tag is in use
+filled     1      each line   both fill beats are written
+dirty      1      each line   the line differs from the L2
+pin count  6      each index  half-quads in the queue or in flight that checked this line
+=========  =====  ==========  ===========================================================
+
+Each cache checks a half-quad in two cycles. In the first it stores the entry of
+the half-quad's index: tag, valid, dirty, whether the pin count is 0 and, in the
+color cache, whether the line is settled (invalid or filled). In the second it
+compares the stored tag with the line, decides from the stored values and updates
+the entry. Between the two cycles only an unpin or a fill can change the entry,
+and neither turns a wait into an accept. The pin count is incremented one cycle
+after the accept, and the check counts a pending increment on its index as a pin.
+
+=====================================================================  ==============================
+case                                                                   result
+=====================================================================  ==============================
+tag hit                                                                accepted, pin count plus one
+miss, pin count 0, no other miss in progress, fewer than 4 fills,      accepted, pin count plus one,
+and in the color cache the old line settled                            new tag with filled clear,
+                                                                       write-back of the old line if
+                                                                       dirty, then the new line's read
+any other miss, or any check while a flush runs                        not accepted, both cycles
+                                                                       repeat
+=====================================================================  ==============================
+
+The check takes at most one half-quad every two cycles, which is the peak rate of
+one lane. Two check slots sit ahead of the 16-entry lookahead queue, and their
+enables are registered, so no accept drives the enable of a 271-bit register in the
+same cycle. The flush scan reads the entries through a lookup of its own.
+
+A half-quad joins the queue, which is bypassed when empty, once both caches have
+accepted it. ``frag_in`` keeps a done flag for each cache, so a cache that accepted
+first is not asked again and never pins twice. A pin is released only after the
+half-quad's last write to that line has landed in the SRAM, or at once when it will
+not write. An eviction read waits until no write to that entry is in flight. A
+depth test or a blend waits while its line is not filled, and it never finds the
+tag changed, so a late test only ever waits for its own fill.
+
+Prediction and drain
+~~~~~~~~~~~~~~~~~~~~
+
+The prediction bit follows section 3.2 of the reference paper and is 0 (hidden
+predicted) after reset. Only one test point has work at any time, so one test
+pipeline with an input multiplexer and one forwarding network serve both.
+Half-quads not tested at a point take a bypass of 3 stages. A payload that stalls
+after its test picks up its outcome from a 3-entry queue, where outcomes that
+finish ahead of it wait.
+
+With the bit at 0, a half-quad is tested at entry. When no fragment passes it is
+removed there, its color pin is released and ``drop_retire`` pulses. With the bit
+at 1, it takes the bypass and is tested at the late point after filtering. It then
+goes on to blend even with no passing fragment, and blend releases its color pin.
+An early test of a visible half-quad sets the bit with no stall. A late test of a
+half-quad that is not visible stops entry until every half-quad past entry has had
+its late test, and then clears the bit. A half-quad with no covered fragment never
+changes the bit.
+
+The late point is at most 12 cycles after entry on an idle slice (3 for the entry
+bypass and 9 for the texture path). With the 3 cycles of the test, a drain costs at
+most 15 cycles.
+
+Forwarding
+~~~~~~~~~~
+
+The compare result of a half-quad (its new depth where it passes with writes on,
+else the old one) goes to the compare of the next half-quad on the same word in the
+following cycle. The SRAM write and the depth unpin come one cycle after the
+compare, and a read at the edge of a write to the same word returns the old word.
+Two history entries therefore keep the two results before it, matched by index and
+word, to cover reads sent before those writes reached the SRAM. Writes are masked
+per pixel.
+
+Depth and color caches
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the two caches handles one miss at a time. A depth miss with a dirty victim
+takes about 6 cycles: the eviction is announced, all 8 banks are read in one cycle
+and captured, the two write-back beats are sent and then the read. The fill indexes
+wait in a queue of 4. A depth fill beat waits only when a test write hits the same
+half of the banks in that cycle.
+
+A color line is replaced only when it is invalid or filled, so a miss never
+overtakes the old fill. A color eviction reads its four banks twice, one cycle for
+each beat, on the read port that blend uses, and then sends the two write-back
+beats and the read. A color fill beat waits in a cycle in which blend writes. Checks
+are refused while a flush runs.
+
+Texture path
+~~~~~~~~~~~~
+
+The texture path has nine stages from ``tex_valid`` to ``late_valid``. A hit on an
+idle slice takes 9 cycles at one lane.
+
+===========================  ==================================================================
+stage                        work
+===========================  ==================================================================
+input register               half-quad and descriptor from the depth unit
+wrap                         four texel coordinates of each fragment wrapped or clamped
+address                      lines, indexes, banks, words and weights
+probe                        first two tag lookups
+tag                          further lookups and waits for fills, then the SRAM address
+read                         bank read and crossbar to the texels
+horizontal blend             a = 16 T0 + fu (T1 - T0) for each texel row
+vertical blend               (16 a + fv (b - a)) >> 8
+late register                filtered color to the late point
+===========================  ==================================================================
+
+The separable form gives exactly the four-weight sum of the interface document.
+Each tag lookup port holds its entry in one-hot registers, so that no index bit
+fans out to the whole tag array. A miss is stored and requested one cycle later,
+and up to 4 fills can be outstanding. Texture has no lookahead, so a texture miss
+stalls the texture path until its fill arrives. Lines that the previous step
+checked are kept until a fill writes their entry. With two lanes the same word is
+broadcast to both lanes, and different words in one bank cost the second lane a
+cycle.
+
+Blend
+~~~~~
+
+``blend_unit`` runs five stages: a skid register, the request (line-ready check and
+read), the source (modulated color, read data, and the blend mode with its weights
+captured for each operation), the mix (forward select and blend) and the result, in
+which the write lands. Forwarding covers distances of one to three cycles. With one
+lane the second pixel of a half-quad shifts into slot 0 after the first. Blend
+releases the color pin once its write lands and pulses ``blend_retire``.
+
+Configuration, flush and invalidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frag_in`` counts the half-quads in flight, which ``drop_retire`` and
+``blend_retire`` count down. A configuration packet applies only when that count is
+0 and the check slots and queue are empty. On a flush, the depth and color caches
+write back every dirty line, which stays valid, and each holds a busy flag until its
+last write-back request has reached ``l2_port``. ``frag_result_flush_done`` pulses
+once both flags are low and ``l2_port`` has no write-back left that the L2 has not
+accepted. A texture invalidate waits until no texture fill is outstanding.
+
+Caches and memories
+-------------------
+
+All three caches are direct-mapped with 64-byte lines of one 4x4 tile and keep the
+full line address in the tag. Depth and color are write-back and write-allocate,
+and texture is read-only. A 64-bit word holds two pixels or texels of one row, and
+the words of a line are numbered 0 to 7 in row order.
+
+=======  ==============  ========  ========================  ===========================  ==============
+cache    size            banks     index                     bank                         SRAM address
+=======  ==============  ========  ========================  ===========================  ==============
+depth    4 KB, 64 lines  D0 to D7  tile x[2:0], tile y[2:0]  word                         index
+color    2 KB, 32 lines  C0 to C3  tile x[2:0], tile y[1:0]  word[1:0]                    index, word[2]
+texture  4 KB, 64 lines  T0 to T7  tile u[2:0], tile v[2:0]  row in tile and word column  index
+=======  ==============  ========  ========================  ===========================  ==============
+
+Indexing by tile coordinates keeps any 32x32 window of depth or texture, and any
+32x16 window of color, free of conflicts, so the four lines of one bilinear
+footprint never share an entry. A half-quad touches exactly one depth word and one
+color word, and a footprint covers four words in four different texture banks. A
+fill arrives as two 256-bit beats (words 0 to 3, then 4 to 7).
+
+Every bank is one ``fakeregfile_64x64`` macro (64 words of 64 bits, one read and
+one write port, 8.36 x 28 um), 20 in all, with both clocks from ``core_clk``. The
+project has its own model of it with the LEF's pin names, which the kit's model
+lacks, and in it a read and a write of one word at the same edge return the old
+word. The kit ships only a typical timing view, so every SRAM timing figure here is
+an estimate. The withdrawn ``fakeregfile_128x64`` is removed from the macro lists
+by the technology set-up script of the flow at build time, and a project check
+fails on any instance of it in the netlist or the layout.
+
+L2 port, replay and resets
+--------------------------
+
+Fills and write-backs of all three caches leave on one in-order request channel, so
+a write-back is always ahead of a later read of the same line. ``l2_port`` issues
+requests in the order of their first beat, depth ahead of color ahead of texture
+within one cycle. It takes one write-back at a time, with a grant passed between
+the depth and color caches. Every request stays in the outstanding list.
+
+=====================  ====================================================================
+structure              size and rule
+=====================  ====================================================================
+read entries           12, four for each cache, each freed by its last response beat
+write-back entries     4, both beats held in the replay buffer until the accepted count
+                       passes the entry
+request FIFO           8 entries of a 32-bit control word
+response FIFO          8 entries of 259 bits
+accepted count         kept on the fabric side, returned to the core as a Gray count,
+                       cleared by either reset on both ends
+=====================  ====================================================================
+
+The fabric side reads write data straight from the replay row named by the control
+word, and the constraints bound that path like a FIFO word. Both FIFOs use Gray
+pointers, with storage written in the sending domain and read under a synchronized
+pointer. ``fabric_if`` offers a write only when both beats are in its own two-beat
+buffer. A fill takes about 14 core cycles plus 1.25 times the L2 latency in fabric
+cycles, so about 28 core cycles with the L2 of the sustained workload.
+
+================  ==============  ================  ========================================
+synchronizer      clock           input             resets
+================  ==============  ================  ========================================
+core              ``core_clk``    ``core_rst_n``    every core-side unit
+fabric            ``fabric_clk``  ``fabric_rst_n``  ``fabric_if`` and its count of
+                                                    outstanding reads
+core FIFO ends    ``core_clk``    both pins         the core ends of both crossing FIFOs
+fabric FIFO ends  ``fabric_clk``  both pins         the fabric ends of both crossing FIFOs
+================  ==============  ================  ========================================
+
+Each reset pin must stay low for at least 3.75 ns, three cycles of the slower
+clock, and either pin empties both ends of both FIFOs together. The FIFO-end resets
+are registered once more inside ``l2_port`` before they fan out. Every valid and
+ready output is gated by its domain's synchronized reset after the port register,
+so no port takes or offers a transfer while the logic behind it is in reset, not
+even at the first edge.
+
+A core reset alone clears every cache line, dirty ones too, the outstanding list,
+the replay buffer, the pipeline and the settings. ``fabric_if`` drops a first write
+beat that it holds alone. It finishes a write whose two beats it holds, without
+counting it as accepted, because the message model showed that counting it lets
+the core retire its next write-back before the L2 has it. It then drops the next N
+responses, where N is its 5-bit count of outstanding reads.
+
+A fabric reset alone is asserted together with the L2's end of the port, which then
+drops unanswered reads and partly received writes. The fabric side's buffers and
+counts clear, and the caches keep their contents. Once the core FIFO ends leave
+reset, both issue pointers of ``l2_port`` return to the oldest entry, and it sends
+again, in their first order, every write-back not yet reported accepted and every
+read without a complete response. A cache finishes a fill only on the beat marked
+last, because the first beat can arrive again after the reset. A write-back that
+the L2 accepted just before the reset can be written twice with the same data,
+which is harmless because the copy is still ahead of any later read of that line.
+The pass-through stages have no reset.
+
+The request protocol with both resets, and the depth pipeline's reads and writes
+against lookahead fills, pins and evictions, are model-checked in Murphi (``make
+model``). The protocol model document gives their sizes, what they leave out and
+what they found.
+
+Clock gating and scan
+---------------------
+
+Clock gates sit behind the ``clock_gate`` wrapper (the kit's ICG cell) on the
+texture stages, the blend stages, the fill and eviction logic of each cache, and the
+rows of the replay buffer and the FIFOs. Their test enable is ``scan_en``, so every
+gated register shifts in ``shift`` mode. The flow swaps every flop for a scan flop
+and stitches 20 chains by location, chains 0 to 15 on ``core_clk`` and 16 to 19 on
+``fabric_clk``. With the 22,246 flops of the one-lane synthesis a chain holds about
+1,100 flops on average. A chain never mixes clocks and never ends on the first
+stage of a synchronizer. The reset synchronizers stay out of the chains and are
+listed with the netlist. Stitching comes with the next milestone, and until then
+``scan_out`` is tied low.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze, the next milestone, from the synthesized cell
+area and the macro area at 52% utilization, as a rectangle of 1.5:1 with its long
+side east-west. The first placed run (run 002, two lanes) replaced the plan's
+estimate.
+
+===================  ==========  ================  ============================================
+quantity             planned     first placed run  derivation
+===================  ==========  ================  ============================================
+macro area           4,682 um2   4,682 um2         20 x 8.36 x 28 um
+cell area            5,200 um2   14,734 um2        planned 43,000 cells at about 0.12 um2,
+                                                   then the two-lane synthesis of run 001
+core area            18,900 um2  37,340 um2        (cell area + macro area) / 0.52
+core                 168 x 112   236.7 x 157.7     height sqrt(core area / 1.5) rounded to
+                     um          um                2.16 um, width 1.5 times that rounded to
+                                                   0.432 um
+utilization, aspect              52.3%, 1.50       reported after placement
+===================  ==========  ================  ============================================
+
+The same derivation from the one-lane area of run 001 (17,824 um2) gives
+226.8 x 151.2 um. No run has placed that outline yet.
+
+No column holds more than three macros (84 um), which leaves full row regions above
+and below every column. The macros stand in four facing groups. In each group the
+west column is mirrored (MY) so that its pins face east, the east column faces
+west, and the logic that drives the banks sits in the channel between them.
+
+===================  ===============  ===============  =============================================
+group, west to east  west column      east column      logic in the channel and around it
+===================  ===============  ===============  =============================================
+texture              T0 to T2         T3 to T5         ``tex_addr``, texture tags, crossbar
+pairs                T6 south,        T7 south,        ``tex_filter`` to the south,
+                     D6 north         D7 north         ``depth_cache`` to the north
+depth                D0 to D2         D3 to D5         ``depth_unit``, depth tags, ``frag_in`` north
+color                C0, C1           C2, C3           ``blend_unit``, color tags
+===================  ===============  ===============  =============================================
+
+``l2_port`` and ``fabric_if`` sit along the south edge. The texture pair and the
+depth pair share one group, because a group of their own each would narrow every
+channel and every logic region between macro backs by about a quarter (at the
+first placed width, channels of 19 um against 26 um). The eight columns take
+66.9 um of the width. A channel between facing pin edges is twice as wide as the
+region between the backs of two groups or at the core edge, so no two columns stand
+back to back, which spreads their power. Columns are centered on the core height
+with full row regions above and below. The first pass-through stage stands at the
+west edge and the second at the east edge. The flow document describes how the
+floorplan script places them.
+
+The macros block M1 to M4 only, so the pass-through bus runs on M6 over them
+instead of through a macro-free corridor. At the M6 pitch of 0.064 um in the
+technology LEF, 256 wires need 16.4 um of tracks. Where an M9 strap feeds a macro,
+its via stacks take about two of every twelve M6 tracks, so the band is planned
+20 um high. Its repeaters sit in the logic regions along the band, where M4 can
+also carry part of the bus.
+
+==========  ========================================  ====  =====  =====================
+edge        ports                                     pins  layer  span
+==========  ========================================  ====  =====  =====================
+north       ``core_clk``, ``core_rst_n``, ``frag_*``  265   M5     middle half
+south       ``fabric_clk``, ``fabric_rst_n``,         551   M5     middle three quarters
+            ``fab_*``
+west        ``xbus_in``, ``scan_en``, ``scan_in``     277   M4     whole edge
+east        ``xbus_out``, ``scan_out``                276   M4     whole edge
+==========  ========================================  ====  =====  =====================
+
+The 551 south pins need 26.4 um of edge at the M5 pitch of 0.048 um. At the first
+placed width the span is 177 um, which leaves them at least six tracks apart.
+
+Power grid
+----------
+
+Signals use M1 to M7. The supply mesh uses M8 and M9, with via stacks to the M1 and
+M2 rails and to the macros' M4 pins. The static drop must stay within 2.5% on each
+rail, 17.5 mV at the 0.70 V of the typical corner where the power check runs. The
+20 SRAMs at 1.5 mW each (an estimate) give 30 mW, which is 1.6 W/mm2 over the
+planned core. The logic comes on top and is unknown before the power check of the
+full run, so the grid is sized for twice that, 3.2 W/mm2 or J = 4.6 uA/um2.
+
+The drop is judged with an assumed bump array. Each rail's bumps stand on a 40 um
+square grid, the VSS grid offset from the VDD grid by 20 um in both directions.
+Each 16 um pad feeds the M9 straps of its rail at points spread over the pad, and
+never every strap.
+
+=====  ==========  ======  ========================================  ==========================
+layer  direction   width   pitch of one rail                         mesh sheet resistance
+=====  ==========  ======  ========================================  ==========================
+M9     vertical    1.6 um  10.8 um, and an extra VDD and VSS pair    0.4 x 10.8 / 1.6 = 2.7 ohm
+                           over every macro column
+M8     horizontal  1.6 um  21.6 um                                   0.4 x 21.6 / 1.6 = 5.4 ohm
+=====  ==========  ======  ========================================  ==========================
+
+Both layers are taken at about 0.4 ohm a square. The straps stay below 1.805 um, at
+which the technology LEF asks for two cuts. A pitch of 10.8 um puts at least one
+strap of its rail under every 16 um pad, and the extra pair gives every macro's M4
+pins stacks from both rails.
+
+The mesh drop is estimated by treating the area of one bump as a disc of radius
+R = 40 / sqrt(pi) = 22.6 um, fed over a central disc of radius r0. The largest drop
+is then (J Rs / 2) (R² ln(R / r0) - (R² - r0²) / 2), where Rs = 3.8 ohm is the
+geometric mean of the two sheet resistances.
+
+==========================  ========================================  ===========================
+part                        assumption                                drop on one rail
+==========================  ========================================  ===========================
+mesh, fed over the pad      r0 from 4 um (one strap) to 9 um (pad)    2.2 to 5.5 mV
+mesh, fed at one point      r0 = 0.8 um, for comparison               12.6 mV
+M1 and M2 rails             27.9 ohm/um, stacks 10.8 um apart         1.0 mV
+via stacks to the rails     27 uA a stack, 81 ohm for single cuts     up to 2.2 mV
+total, fed over the pad                                               5.4 to 8.7 mV (0.8 to 1.2%)
+full sign-off ``ir`` check                                            pending, next milestone
+==========================  ========================================  ===========================
+
+The rest of the limit is kept for the SRAM columns, where 4.5 mW falls on 8.36 x
+84 um, about four times the average density. Fed at one point a bump, the mesh
+alone would take most of the limit. The power density above rests on the planned
+core. The first placed core is about twice as large, which lowers the average
+density and leaves the SRAM columns as the worst case.
+
+The grid of the first placed run, which the flow document describes, differs from
+the table. It has M9 straps every 21.6 um and M8 straps 1.0 um wide every 10.8 um
+for each rail, with M5 straps over the macros, so the pad coverage and the estimate
+above do not yet apply to it.
+
+Clocking
+--------
+
+``core_clk`` enters at the north edge and ``fabric_clk`` at the south edge. The
+core tree drives the registers, the clock gates and the 40 SRAM clock pins, which
+must arrive with the registers on both sides of them. The fabric tree drives
+``fabric_if``, the fabric ends of the FIFOs and the pass-through stages. The clocks
+meet only in the two crossing FIFOs, the replay rows that the fabric side reads, and
+the synchronizers of the accepted write-back count and of the resets.
+
+Budgets
+-------
+
+Timing budgets hold at the slow corner with the setup uncertainty, a 5% derate on
+cells and nets, and a 10% derate on the typical-only SRAM view.
+
+============================  ==============================================================
+path                          budget
+============================  ==============================================================
+address stage                 one cycle for the tile row address, index and word, with no
+                              multiply, because pitches are powers of two
+lookahead check               two cycles, one to store the entry and one to compare, accept
+                              and update from stored values (run 002 missed by 250 ps with
+                              both in one cycle)
+tag compare and SRAM address  one cycle from the depth unit's entry register to the SRAM
+                              address pins, 1000 - 30 - 55 = 915 ps, where 55 ps is the
+                              derated 50 ps address setup of the kit view (265 ps of slack
+                              in run 002)
+SRAM read cycle               218 ps clock to output in the kit view, 240 ps derated, which
+                              leaves 1000 - 30 - 240 = 730 ps for the 8:1 select and the
+                              capture register, or 695 ps before the 5% derate (an estimate)
+SRAM hold                     50 ps at every corner on every SRAM input
+depth hit latency             3 cycles from entry to outcome, 4 allowed
+drain                         at most 12 cycles from entry to the late point, 15 with the
+                              test
+crossings                     at most 1000 ps, one period of the faster clock, from a FIFO
+                              word or a replay row, into a synchronizer's first stage and
+                              from a reset pin, counted without clock latency and with no
+                              hold check
+Vt mix                        SLVT on at most 32% of the cells, not yet measured
+============================  ==============================================================
+
+Every port is registered next to its pins. External delays count from the mean
+clock arrival at the port registers, with minimum delays of 0 ps, and the window
+inside is the period less the external delay and the setup uncertainty.
+
+====================================  ==============  ==============  =============
+interface                             clock           external delay  window inside
+====================================  ==============  ==============  =============
+fragment link and result, in and out  ``core_clk``    400 ps          570 ps
+fabric port, in and out               ``fabric_clk``  625 ps          600 ps
+``xbus_in``                           ``fabric_clk``  565 ps          660 ps
+``xbus_out``                          ``fabric_clk``  500 ps          725 ps
+pass-through stage to stage           ``fabric_clk``                  1225 ps
+====================================  ==============  ==============  =============
+
+Throughput
+~~~~~~~~~~
+
+Peak is one fragment for each lane in each cycle, so the one-lane slice takes 128
+cycles for 128 fragments. When visibility changes at most once in 64 fragments, at
+most one change in 128 fragments goes from visible to hidden, and only that change
+costs a drain. The slice then delivers 128 of 143 cycles (90% of peak), which
+leaves 27 cycles in 128 fragments for misses and bank conflicts above the goal of
+75%.
+
+The sustained workload of the interface document sends 2,048 half-quads, and the
+terms below are estimates for it.
+
+=====================  ===================================================  ===================
+term                   count                                                cycles
+=====================  ===================================================  ===================
+half-quads             one every two cycles                                 4,096
+drains                 16 changes from visible to hidden, 15 cycles each    240
+color eviction reads   2 a miss where blend reads every cycle               up to about 190
+cold texture misses    25 lines in layer 1, each stalling the texture path  up to about 700
+start and end          first cold fill and the last outcome                 about 35
+estimate                                                                    78% to 94% of peak
+workload run           ``test=workload``                                    not yet in runs/
+=====================  ===================================================  ===================
+
+The region is twice the color cache's conflict-free window, so every layer misses
+all 64 color lines. The low end of the estimate assumes that no miss overlaps with
+other work, and the workload run decides.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of texture, filter and blend lanes. It was planned at 2
+and is set to 1, because the first synthesis came to 104,700 cells at two lanes and
+93,039 at one, and one lane comes nearer the planned count (run 001). Peak is
+then one fragment a cycle, and a half-quad takes two cycles in the texture path and in
+blend. Every other unit is the same at either value. A two-lane slice would reach only
+half its peak, because the lookahead check takes one half-quad every two cycles.
+
+Change against the first architecture
+-------------------------------------
+
+In the first architecture ``frag_in`` formed the addresses in one cycle, and a
+half-quad entered the depth unit at edge 1 with its outcome at edge 4. The address
+stage now has a cycle of its own, and the lookahead check takes two more (store the
+entry, then compare and accept), because the first placed run missed the core clock
+by 250 ps with the check in one cycle (run 002). A half-quad therefore enters the
+depth unit at edge 3, and its outcome comes 3 cycles after entry as planned, 6 after
+the link transfer. The drain and the limit of 4 cycles count from entry and do not
+change. The design review lists this change with its findings.
