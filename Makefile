@@ -127,9 +127,9 @@ early: $(BUILD)/detail_place.odb
 
 .PHONY: test model
 
-# Check the lock, the design description and every testbench run
+# Check the lock, the design description, every testbench run with its goals, coverage and mutants
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants --out build/signoff/test
 
 # Check the Murphi models of the L2 protocol and the depth pipeline
 model:

@@ -1,0 +1,68 @@
+# Thunersee-ROP
+
+Thunersee-ROP is one pixel backend slice of a phone GPU, built for ASAP7 at 1.0 GHz.
+It takes 2x2 fragment quads from the rasterizer, tests depth with a selective early
+test, filters one texture bilinearly, blends into the color buffer, and keeps depth,
+color and texture data in three direct-mapped caches that fill from the GPU L2 over
+a 256-bit fabric port. A neighboring cluster's 256-bit export bus passes through it
+on the fabric clock. The RTL is SystemVerilog, and the flow is the project's own
+Yosys and OpenROAD Tcl, one script per stage, driven by make.
+
+![Placed slice](runs/003-placement.png)
+
+The slice is **not signed off**. The RTL, the testbench and the flow through
+placement are complete at full size; clock trees, routing, GDS and the full sign-off
+run are the next milestone. The table gives every target against the latest
+measured figure, with the run that made it.
+
+| target | requirement | measured | run, commit |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | PLACED_CORE | runs/003, PLACED_COMMIT |
+| fabric clock | 800 MHz, asynchronous | PLACED_FABRIC | runs/003, PLACED_COMMIT |
+| setup and hold uncertainty | 30 ps core, 25 ps fabric, 8 ps hold | in the constraints of both modes | constraints/ |
+| modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
+| port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
+| sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
+| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point; the late point has the same 3-stage pipeline, measured at the ports as 17 cycles from the link | `make test`, 069be95 |
+| outline | about 1.5:1, 52% starting utilization | PLACED_OUTLINE | runs/003 |
+| signal and supply layers | signals M1 to M7, power M8 and M9 | set in the flow; not yet routed | flow/settings.tcl |
+| static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
+| Vt mix | SLVT at most 32% of cells | PLACED_VT | runs/003 |
+| withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
+| sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not yet run | `make test` |
+
+Placed figures use estimated wire parasitics and the typical-only view of the register
+files, so they are estimates. The design synthesizes to about 95,000 cells against the
+plan's 50,000, and `LANES` is 1 (runs/001).
+
+## Use
+
+You need the machine's EDA image: `signoff` (the project's sign-off command), Yosys
+with `read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW_HOME`.
+`make model` also needs Debian's `rumur`.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command: lock, design description and all twelve testbench runs through `signoff` |
+| `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/rop_slice/` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-withdrawn check-floorplan` | the project's own placed-design checks |
+| `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI) |
+
+`build/` is best a link to a folder under `/var/cache`. CI (`.ci/run`) runs `make test`,
+the flow through placement, the early sign-off and the project checks.
+
+## Documents
+
+The specification, the interface, the review table, the models, the flow and the
+integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `runs/`.
+
+## Open items
+
+- Clock trees, routing, fill, GDS, hand-off views and the full sign-off in both modes.
+- Scan chains are swapped in but not yet stitched, and the scan shift simulation has
+  not run on a final netlist.
+- Mutants and coverage have not yet been judged by `signoff`.
+- The power grid in the flow does not yet match the specification's strap pitches,
+  so the IR-drop estimate does not apply to it.
+- The slice is one flat level, so flat timing across a hierarchy does not apply.
