@@ -72,8 +72,12 @@ $(BUILD)/stamps/tech: flow/tech.tcl FORCE
 $(TECH): $(BUILD)/stamps/tech
 	$(call run_stage,tech,tclsh flow/tech.tcl $@)
 
-$(BUILD)/stamps/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(TECH) FORCE
-	$(call stamp)
+# Take only the design's own entries of design.json, so that a change to the testbench
+# section does not synthesize again
+DESIGN_ENTRIES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"], *d["inc"])' $(DESIGN_JSON))
+
+$(BUILD)/stamps/synth: $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(TECH) FORCE
+	$(call stamp,$(DESIGN_ENTRIES))
 
 $(BUILD)/synth.v: $(BUILD)/stamps/synth
 	$(call run_stage,synth,timeout $(STAGE_TIMEOUT) yosys -c flow/synth.tcl)

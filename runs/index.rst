@@ -41,3 +41,14 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 108,428
      - core 236.7 x 157.7
+   * - :doc:`003-placement`
+     - c98ba1c
+     - detailed placement
+     - +17.5
+     - 0
+     - +297.6
+     - -16.3 (FF, ideal clocks)
+     -
+     -
+     - 95,259
+     - core 226.8 x 151.2

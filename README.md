@@ -17,17 +17,17 @@ measured figure, with the run that made it.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | PLACED_CORE | runs/003, PLACED_COMMIT |
-| fabric clock | 800 MHz, asynchronous | PLACED_FABRIC | runs/003, PLACED_COMMIT |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +17.5 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
+| fabric clock | 800 MHz, asynchronous | WNS +297.6 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
 | setup and hold uncertainty | 30 ps core, 25 ps fabric, 8 ps hold | in the constraints of both modes | constraints/ |
 | modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
 | port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
 | sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
 | depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point; the late point has the same 3-stage pipeline, measured at the ports as 17 cycles from the link | `make test`, 069be95 |
-| outline | about 1.5:1, 52% starting utilization | PLACED_OUTLINE | runs/003 |
+| outline | about 1.5:1, 52% starting utilization | core 226.8 x 151.2 um, 1.50:1, 52.7% | runs/003 |
 | signal and supply layers | signals M1 to M7, power M8 and M9 | set in the flow; not yet routed | flow/settings.tcl |
 | static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
-| Vt mix | SLVT at most 32% of cells | PLACED_VT | runs/003 |
+| Vt mix | SLVT at most 32% of cells | 0% after placement | runs/003 |
 | withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
 | sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not yet run | `make test` |
 
