@@ -16,6 +16,7 @@ module rop_slice_tb;
   localparam int IDLE_TIMEOUT_CYCLES = 5_000;
   localparam int IDLE_MARGIN_CYCLES = 40;
   localparam realtime RESET_PULSE_NS = 3.75;
+  localparam int RESET_SWEEP_STEPS = 24;
 
   // Clocks and resets
   real core_period_ns = 1.0;
@@ -541,6 +542,38 @@ module rop_slice_tb;
     end
   endtask
 
+  // Texel coordinate in a tile whose number on this axis is 1 modulo 8, which
+  // places the footprint in texture tag entry 9 when both axes use it
+  function automatic logic [15:0] entry_nine_coordinate(int log2_size);
+    int tiles = 1 << (log2_size - 2);
+    int tile = 1 + 8 * stimulus.below((tiles + 6) / 8);
+    int texel = 4 * tile + (stimulus.chance(15) ? 3 : stimulus.below(3));
+    return 16'((texel << 4) | stimulus.below(16));
+  endfunction
+
+  // Half-quads whose fragments alternate between lines of one texture tag entry,
+  // each on its own pixels so that every filtered texel reaches the color buffer
+  task automatic texture_entry_nine(int quad_y_offset, int count);
+    int texture_index = 0;
+    fragment_t fragment [2];
+    for (int n = 0; n < count; n++) begin
+      texture_desc_t texture;
+      texture_index = stimulus.chance(70) ? 1 - texture_index % 2 : stimulus.below(4);
+      texture = sent.settings.texture[texture_index];
+      for (int i = 0; i < 2; i++) begin
+        logic [15:0] u = entry_nine_coordinate(int'(texture.log2_width));
+        logic [15:0] v = entry_nine_coordinate(int'(texture.log2_height));
+        if (i == 1 && stimulus.chance(25)) begin
+          u = fragment[0].u;
+          v = fragment[0].v;
+        end
+        fragment[i] = link_beats::make_fragment(24'h0, u, v, 32'hFFFF_FFFF);
+      end
+      send_quad(n % 16, quad_y_offset + n / 32, (n / 16) % 2, 2'b11, n % 16 == 0, texture_index,
+                fragment[0], fragment[1], stimulus.chance(30) ? stimulus.below(8) : 0);
+    end
+  endtask
+
   task automatic test_texture();
     config_beat_t beat = '0;
     default_layout(DEPTH_ALWAYS, 0, BLEND_REPLACE);
@@ -548,7 +581,7 @@ module rop_slice_tb;
     layout.texture[1] = make_texture(1, 2, 2, 1, 1);
     layout.texture[2] = make_texture(2, 10, 3, 1, 0);
     layout.texture[3] = make_texture(3, 4, 10, 0, 1);
-    preset_depth(0, 0, 32, 64, '{24'h000000});
+    preset_depth(0, 0, 32, 128, '{24'h000000});
     send_config(layout);
 
     u_link.announce("texture: 256 x 64 repeat, 4 x 4 clamp, 1024 x 8 and 16 x 1024 mixed");
@@ -560,6 +593,17 @@ module rop_slice_tb;
     beat.texture[2] = make_texture(5, 8, 8, 1, 1);
     send_config(beat);
     texture_region(16);
+
+    // Repeated misses on tag entry 9 with other lines of it looked up right behind
+    u_link.announce("texture: lines of tag entry 9 alternating in four textures");
+    beat.set_texture = 4'b1111;
+    beat.texture[0] = make_texture(6, 6, 6, 0, 0);
+    beat.texture[1] = make_texture(7, 6, 6, 0, 0);
+    beat.texture[2] = make_texture(8, 7, 6, 1, 0);
+    beat.texture[3] = make_texture(9, 5, 8, 0, 1);
+    send_config(beat);
+    set_stalls(0, 100, 0, 6, 10);
+    texture_entry_nine(32, 512);
   endtask
 
   task automatic test_hazards();
@@ -634,11 +678,11 @@ module rop_slice_tb;
   // Narrow strips on a 1024-pixel-wide target, whose tiles share cache entries
   logic [23:0] strip_depth = 24'h800000;
 
-  task automatic send_strips(int passes);
+  task automatic send_strips(int passes, int quads_high = 32);
     int strip_quads [5] = '{0, 16, 32, 256, 498};
     for (int pass = 0; pass < passes; pass++) begin
-      u_link.announce($sformatf("alias: pass %0d over 5 strips 64 pixels tall", pass));
-      for (int quad_y = 0; quad_y < 32; quad_y++) begin
+      u_link.announce($sformatf("alias: pass %0d over 5 strips %0d pixels tall", pass, 2 * quads_high));
+      for (int quad_y = 0; quad_y < quads_high; quad_y++) begin
         for (int strip = 0; strip < 5; strip++) begin
           for (int row = 0; row < 2; row++) begin
             bit hidden = stimulus.chance(10);
@@ -822,6 +866,46 @@ module rop_slice_tb;
     #0.57;
     pulse_core_reset();
     send_strips(1);
+    flush_and_compare("the resets with write-backs held and fills outstanding");
+
+    // Sweep the reset over the phases of a write-back crossing to the fabric side
+    for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
+      reset_in_write_backs(step);
+    end
+  endtask
+
+  // Reset a fixed time after the L2 took the first beat of a write-back, with the
+  // time moved on by 0.37 ns each step so that the resets spread over the phases
+  // of the next write-back's two beats. Even steps reset in the stream of a flush and
+  // odd steps among dirty evictions. Traffic then resumes and a flush checks the
+  // memory, while the L2 model checks that every write it sees has both beats.
+  task automatic reset_in_write_backs(int step);
+    int waited = 0;
+    int beats;
+    int offset_ps = 100 + (370 * step) % 2500;
+    string traffic = "evictions";
+
+    send_strips(1, 8);
+    if (step % 2 == 0) begin
+      config_beat_t beat = '0;
+      beat.flush = 1;
+      traffic = "a flush";
+      send_config(beat);
+      while (u_link.send_queue.size() != 0) begin
+        wait_core(1);
+      end
+    end
+    beats = u_l2.first_write_beats + 1 + step % 3;
+    while (u_l2.first_write_beats < beats) begin
+      wait_fabric(1);
+      give_up_after(waited, "write-back");
+    end
+    #(offset_ps / 1000.0);
+    $display("[%0.1f ns] core reset %0d of %0d in %s, %0d ps after a write-back began", $realtime, step + 1,
+             RESET_SWEEP_STEPS, traffic, offset_ps);
+    pulse_core_reset();
+    send_strips(1, 4);
+    flush_and_compare($sformatf("core reset %0d", step + 1));
   endtask
 
   // Stop the run when the traffic that a test waits for never comes
