@@ -29,7 +29,7 @@ measured figure, with the run that made it.
 | static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
 | Vt mix | SLVT at most 32% of cells | 0% after placement | runs/003 |
 | withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
-| sign-off | SIGNOFF PASS | lock, design and bench pass; the rest not yet run | `make test` |
+| sign-off | SIGNOFF PASS | lock, design, bench, goals, coverage and mutants pass; the early run on the placed database passes; the rest not yet run | `make test`, `make early` |
 
 Placed figures use estimated wire parasitics and the typical-only view of the register
 files, so they are estimates. The design synthesizes to about 95,000 cells against the
@@ -43,7 +43,7 @@ with `read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design description and all twelve testbench runs through `signoff` |
+| `make test` | the test command: lock, design description, all twelve testbench runs with their goals, coverage and mutants through `signoff` (about 5 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/rop_slice/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-withdrawn check-floorplan` | the project's own placed-design checks |
@@ -62,7 +62,13 @@ integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `
 - Clock trees, routing, fill, GDS, hand-off views and the full sign-off in both modes.
 - Scan chains are swapped in but not yet stitched, and the scan shift simulation has
   not run on a final netlist.
-- Mutants and coverage have not yet been judged by `signoff`.
+- Two mutants survive `signoff`'s draw, within its bars (28 of 30 and 20 of 20
+  caught): an inverted clock on the clock gate of texture tag entry 9, under which no
+  port transfer differed in any traffic tried, and a stale-history check in blend that
+  no traffic reaches, because a fill of an entry comes long after its history entries
+  have left.
+- The depth and color caches repeat their line-state and pin logic; one shared module
+  could serve both.
 - The power grid in the flow does not yet match the specification's strap pitches,
   so the IR-drop estimate does not apply to it.
 - The slice is one flat level, so flat timing across a hierarchy does not apply.
