@@ -138,3 +138,9 @@ test:
 # Check the Murphi models of the L2 protocol and the depth pipeline
 model:
 	model/run.sh
+
+# ---------------------------------------------------------------------------
+# Back end after placement
+# ---------------------------------------------------------------------------
+
+include flow/backend.mk

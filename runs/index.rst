@@ -52,3 +52,14 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 95,259
      - core 226.8 x 151.2
+   * - :doc:`004-backend-first-pass`
+     - ab27487 (run 002 placement)
+     - clock trees, global route stopped
+     - -299.7
+     -
+     -
+     - -90.6 (FF, after hold repair)
+     - not reached
+     -
+     - 137,000 after the tree
+     - core 236.7 x 157.7
