@@ -147,5 +147,7 @@ of ``frag_in`` to three cycles was reviewed in the same way and is the last row.
 
 The runs ``test=depth``, ``test=blend``, ``test=hazards`` and ``test=backpressure``
 cover the arithmetic, the forwarding distances of one to three cycles and stalls on
-every port, and ``test=spare`` carries mixed traffic. None of them answers a single
-finding. Each counterexample that a model finds becomes a case in ``test=spare``.
+every port. ``test=spare`` carries each counterexample that a model found, as a named
+phase that fails when its sequence is not reached: same pixels 1, 2 and 3 cycles apart
+at both test points, back-to-back misses on one depth entry, and a write-back finished
+after a core reset followed by a fabric reset before the next write-back is accepted.

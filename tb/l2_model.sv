@@ -54,6 +54,23 @@ module l2_model
   request_t write_head;
   int outstanding [4];
 
+  // Requests taken in order, kept while a test asks for them
+  typedef struct {
+    logic write;
+    logic [1:0] id;
+    line_addr_t address;
+  } logged_request_t;
+
+  bit keep_log = 0;
+  logged_request_t request_log [$];
+  realtime last_write_time = 0;
+
+  function automatic void log_request(logic write, logic [1:0] id, line_addr_t address);
+    if (keep_log) begin
+      request_log.push_back('{write: write, id: id, address: address});
+    end
+  endfunction
+
   // Offered request not yet taken
   logic request_pending;
   request_t pending_request;
@@ -102,6 +119,8 @@ module l2_model
                                  request.address));
       end
       l2_memory.write_line(write_head.address, {request.data, write_head.data});
+      log_request(1, write_head.id, write_head.address);
+      last_write_time = $realtime;
       write_open = 0;
       writes_taken++;
       return;
@@ -145,6 +164,7 @@ module l2_model
     end
     reads.push_back('{address: request.address, id: request.id, data: l2_memory.read_line(request.address),
                       due: cycle + latency + ((latency_spread != 0) ? random.below(latency_spread + 1) : 0)});
+    log_request(0, request.id, request.address);
     reads_taken++;
   endfunction
 

@@ -56,6 +56,10 @@ module link_agent
   logic last_late;
   logic reset_seen;
 
+  // Latest outcomes, oldest first, for tests that check a sequence
+  localparam int RECENT_OUTCOMES = 8;
+  outcome_t recent [$];
+
   // Judge the reset gating only after power-up, when reset has acted
   logic check_reset_gating = 0;
 
@@ -162,6 +166,10 @@ module link_agent
     // The outcome appeared after the previous edge
     last_latency = int'(cycle - 1 - taken[0].cycle) - FRAG_IN_DELAY;
     last_late = frag_result_late;
+    recent.push_back('{taken_cycle: taken[0].cycle, pass: frag_result_pass, late: frag_result_late});
+    if (recent.size() > RECENT_OUTCOMES) begin
+      void'(recent.pop_front());
+    end
     last_outcome_cycle = cycle - 1;
     outcomes++;
     late_outcomes += int'(frag_result_late);

@@ -986,7 +986,7 @@ module rop_slice_tb;
   endtask
 
   // Hold the L2 and pass other beats one at a time until the first beat of the
-  // given write-back is offered
+  // given depth write-back is offered
   task automatic hold_until_write_offered(line_addr_t address);
     int waited = 0;
     u_l2.hold_ready = 1;
@@ -1004,6 +1004,19 @@ module rop_slice_tb;
     end
   endtask
 
+  // Fail a spare case whose sequence did not happen as built, since it then
+  // proves nothing about its counterexample
+  function automatic void expect_step(bit happened, string text);
+    if (!happened) begin
+      fail("spare", $sformatf("case not reached: %s", text));
+    end
+  endfunction
+
+  // Outcome of the given half-quad counted back from the latest, which is 1
+  function automatic outcome_t outcome_back(int back);
+    return u_link.recent[u_link.recent.size() - back];
+  endfunction
+
   function automatic fragment_t plain_fragment(logic [23:0] depth);
     return link_beats::make_fragment(depth, 16'h0010, 16'h0010, 32'h80FF_4020);
   endfunction
@@ -1012,56 +1025,236 @@ module rop_slice_tb;
     send_quad(0, quad_y, 0, 2'b11, 0, 0, plain_fragment(depth), plain_fragment(depth), gap);
   endtask
 
-  task automatic test_spare();
-    line_addr_t line_a = DEPTH_BASE;
-    default_layout(DEPTH_LESS, 1, BLEND_ADD);
-    preset_depth(0, 0, 16, 48, '{24'h800000});
-    send_config(layout);
+  // Set the prediction bit of an idle slice with one half-quad on the given quad
+  // row. A hidden one tested at either point leaves the bit 0 and a visible one
+  // leaves it 1. Depth writes stay off, so the stored depth is kept.
+  task automatic steer_prediction(int quad_y, bit late);
+    send_depth(late ? DEPTH_ALWAYS : DEPTH_NEVER, 0);
+    send_pair(quad_y, 24'hFFFFFF);
+  endtask
 
-    // Same pixels 1, 2 and 3 cycles apart on an idle slice with the line present
-    u_link.announce("spare: depth pipeline model cases");
-    for (int depth_func = 0; depth_func < 2; depth_func++) begin
-      send_depth(depth_func == 0 ? DEPTH_LESS : DEPTH_NOTEQUAL, 1);
-      for (int gap = 0; gap < 3; gap++) begin
-        logic [23:0] first = 24'h700000 - 24'(16 * (3 * depth_func + gap));
-        send_pair(2, 24'hFFFFFF);
-        wait_idle();
-        send_pair(2, first);
-        send_pair(2, (depth_func == 0) ? first + 24'd1 : first, gap);
-        wait_idle();
+  // Depth pipeline model, bypass finding: two half-quads on the same pixels taken
+  // 1, 2 and 3 cycles apart on an idle slice with the line present, at both test
+  // points and with functions less and notequal. The first passes and writes, and
+  // the second passes only if it reads the depth from before the first.
+  task automatic spare_bypass_distances();
+    logic [23:0] first = 24'h700000;
+    int functions [2] = '{DEPTH_LESS, DEPTH_NOTEQUAL};
+
+    $display("[%0.1f ns] spare: bypass, same pixels 1 to 3 cycles apart", $realtime);
+    for (int function_index = 0; function_index < 2; function_index++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          int depth_func = functions[function_index];
+          logic [23:0] second = (depth_func == DEPTH_LESS) ? first + 24'd1 : first;
+
+          // Warm the line and steer the test point, then send the pair
+          steer_prediction(2, late);
+          send_depth(depth_func, 1);
+          wait_idle();
+          u_link.announce($sformatf("spare: bypass, function %0d, %0s point, depths 0x%06h then 0x%06h %0d cycles apart",
+                                    depth_func, late ? "late" : "early", first, second, distance));
+          send_pair(2, first);
+          send_pair(2, second, distance - 1);
+          wait_idle();
+
+          // Check that the pair ran as built
+          begin
+            outcome_t first_outcome = outcome_back(2);
+            outcome_t second_outcome = outcome_back(1);
+            int apart = int'(second_outcome.taken_cycle - first_outcome.taken_cycle);
+            $display("[%0.1f ns] spare: bypass, taken %0d cycles apart, pass %b %0s then %b %0s", $realtime,
+                     apart, first_outcome.pass, first_outcome.late ? "late" : "early", second_outcome.pass,
+                     second_outcome.late ? "late" : "early");
+            expect_step(apart == distance, $sformatf("bypass pair taken %0d cycles apart instead of %0d",
+                                                     apart, distance));
+            expect_step(first_outcome.late == late, "bypass pair's first half-quad at the other test point");
+            expect_step(first_outcome.pass == 2'b11 && second_outcome.pass == 2'b00,
+                        "bypass pair's first half-quad failed or its second passed");
+          end
+          first -= 24'h10;
+        end
       end
     end
+  endtask
 
-    // Two back-to-back misses on lines of one depth entry
-    send_depth(DEPTH_LESS, 1);
-    send_pair(6, 24'h600000);
-    send_pair(6 + 16, 24'h600000);
-    send_pair(6, 24'h600001);
-    send_pair(6 + 16, 24'h5FFFFF);
-    wait_idle();
+  // Depth requests of two lines in the order the L2 took them, as R1 for a read
+  // of the first line, W2 for a write-back of the second and so on
+  function automatic string line_requests(line_addr_t first_line, line_addr_t second_line);
+    string taken = "";
+    foreach (u_l2.request_log[n]) begin
+      if (u_l2.request_log[n].id == ID_DEPTH &&
+          (u_l2.request_log[n].address == first_line || u_l2.request_log[n].address == second_line)) begin
+        taken = {taken, taken == "" ? "" : " ", u_l2.request_log[n].write ? "W" : "R",
+                    u_l2.request_log[n].address == first_line ? "1" : "2"};
+      end
+    end
+    return taken;
+  endfunction
 
-    // Write-back of line A split by a core reset, the L2 taking its second beat
-    // during the reset
-    u_link.announce("spare: L2 protocol model case");
-    send_pair(0, 24'h700000);
-    send_pair(16, 24'h700000);
+  // Depth pipeline model, shared entry cases: half-quads back to back on two depth
+  // lines of one cache entry (tile rows 8 apart), then each line again. The second
+  // has to wait at the lookahead check until the first has its result, so the
+  // first line is written back before the second is read. Rounds 0 and 1 are the
+  // bypass finding's case with both lines missing, on an empty entry at the early
+  // point and on an entry with a dirty line at the late point. Rounds 2 and 3 are
+  // the two-cycle check's case, with the first line present and clean, so the
+  // second is checked while the first one's pin is still pending.
+  task automatic spare_shared_entry_misses();
+    int quad_rows [4][2] = '{'{6, 22}, '{38, 54}, '{10, 26}, '{42, 58}};
+    logic [23:0] depth = 24'h600000;
+
+    $display("[%0.1f ns] spare: shared entry, back-to-back half-quads on one depth entry", $realtime);
+    for (int round = 0; round < 4; round++) begin
+      bit late = round % 2 == 1;
+      bit present = round >= 2;
+      line_addr_t lines [2];
+      string expected = present ? "W1 R2" : "R1 W1 R2";
+      string requests;
+      int apart;
+      for (int n = 0; n < 2; n++) begin
+        lines[n] = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, quad_rows[round][n] / 2);
+      end
+
+      // Steer the test point on the first line, or on a line of another entry
+      steer_prediction(present ? quad_rows[round][0] : 0, late);
+      send_depth(DEPTH_LESS, 1);
+      wait_idle();
+      u_l2.request_log.delete();
+      u_l2.keep_log = 1;
+
+      // Send both lines, then both again, one failing and one passing
+      u_link.announce($sformatf("spare: shared entry, %0s point, line 0x%07h %0s and line 0x%07h missing, back to back",
+                                late ? "late" : "early", lines[0], present ? "present" : "missing", lines[1]));
+      send_pair(quad_rows[round][0], depth);
+      send_pair(quad_rows[round][1], depth);
+      send_pair(quad_rows[round][0], depth + 24'd1);
+      send_pair(quad_rows[round][1], depth - 24'd1);
+      wait_idle();
+      u_l2.keep_log = 0;
+
+      // Check that the pair ran back to back and shared the entry
+      apart = int'(outcome_back(3).taken_cycle - outcome_back(4).taken_cycle);
+      requests = line_requests(lines[0], lines[1]);
+      $display("[%0.1f ns] spare: shared entry, pair taken %0d cycle apart, first at the %0s point, outcomes %b %b %b %b, requests %s",
+               $realtime, apart, outcome_back(4).late ? "late" : "early", outcome_back(4).pass,
+               outcome_back(3).pass, outcome_back(2).pass, outcome_back(1).pass, requests);
+      expect_step(apart == 1, "shared entry pair not taken in consecutive cycles");
+      expect_step(outcome_back(4).late == late, "shared entry pair's first half-quad at the other test point");
+      expect_step(requests.substr(0, expected.len() - 1) == expected,
+                  $sformatf("shared entry requests begin %s instead of %s", requests, expected));
+      depth -= 24'h10;
+    end
+  endtask
+
+  // Lines of the L2 protocol case, one depth entry
+  localparam int LINE_A_QUAD_ROW = 0;
+  localparam int LINE_B_QUAD_ROW = 16;
+
+  // Start a write-back of dirty line A by a miss on B, let the L2 take its first
+  // beat, then assert a core reset and let the L2 take the second beat during it
+  task automatic split_write_back_by_core_reset(logic [23:0] depth);
+    line_addr_t line_a = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, 0);
+    realtime reset_start;
+    int writes;
+
+    u_link.announce($sformatf("spare: count, line A written with 0x%06h and evicted by a miss on B", depth));
+    send_pair(LINE_A_QUAD_ROW, depth);
+    send_pair(LINE_B_QUAD_ROW, depth);
     hold_until_write_offered(line_a);
+    expect_step(fab_req_data[23:0] == depth, "line A's write-back does not carry its depth");
     release_one_beat();
+    expect_step(u_l2.write_open && u_l2.write_head.address == line_a, "the L2 did not take beat 0 of line A");
+    $display("[%0.1f ns] spare: count, the L2 took beat 0 of line A, core reset with beat 1 let through",
+             $realtime);
+
+    writes = u_l2.writes_taken;
+    reset_start = $realtime;
     u_l2.hold_ready = 0;
     pulse_core_reset();
+    expect_step(u_l2.writes_taken == writes + 1 && u_l2.last_write_time > reset_start &&
+                u_l2.last_write_time < reset_start + RESET_PULSE_NS,
+                "the L2 did not take beat 1 of line A during the core reset");
+    $display("[%0.1f ns] spare: count, the L2 took beat 1 of line A %0.2f ns into the core reset", $realtime,
+             u_l2.last_write_time - reset_start);
+  endtask
 
-    // Rewrite line A, then hold its next write-back through a fabric reset
-    send_pair(0, 24'h780000);
-    send_pair(0, 24'h600000);
-    send_pair(16, 24'h600000);
+  // L2 protocol model finding: a write-back that fabric_if finishes after a core
+  // reset must not count as accepted. After the split write-back of line A, A is
+  // filled again, written with a new depth and written back by a miss on B
+  // (flush 0) or by a flush (flush 1). The fabric reset comes while the L2 holds
+  // back A's write-back, which is the first after the core reset on a miss and
+  // follows the color line's on a flush. A count one step ahead would have
+  // retired it already, so the reissue would miss it. The L2 must end with the
+  // new depth of A, and a depth test that reads A back must see it.
+  task automatic spare_write_back_count(bit flush, logic [23:0] old_depth, logic [23:0] new_depth);
+    line_addr_t line_a = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, 0);
+    logic [23:0] landed_probe = old_depth + 24'h040000;
+    logic [23:0] new_probe = new_depth + 24'h040000;
+    int writes;
+    int first_beats;
+    int writes_since_reset;
+
+    $display("[%0.1f ns] spare: count, write-back finished after a core reset, then a fabric reset (%0s)",
+             $realtime, flush ? "flush" : "eviction");
+    split_write_back_by_core_reset(old_depth);
+
+    // Refill A, which fails against the depth that landed, then write it
+    u_link.announce($sformatf("spare: count, line A filled again, 0x%06h must fail, 0x%06h writes it",
+                              landed_probe, new_depth));
+    send_pair(LINE_A_QUAD_ROW, landed_probe);
+    send_pair(LINE_A_QUAD_ROW, new_depth);
+    if (flush) begin
+      config_beat_t beat = '0;
+      beat.flush = 1;
+      send_config(beat);
+    end else begin
+      send_pair(LINE_B_QUAD_ROW, new_depth);
+    end
+
+    // Reset the fabric side while the L2 holds back A's write-back
+    writes_since_reset = u_l2.writes_taken;
     hold_until_write_offered(line_a);
+    expect_step(fab_req_data[23:0] == new_depth, "line A's write-back does not carry its new depth");
+    writes = u_l2.writes_taken;
+    first_beats = u_l2.first_write_beats;
+    writes_since_reset = writes - writes_since_reset;
+    $display("[%0.1f ns] spare: count, line A's write-back held with %0d write-backs ahead of it, fabric reset",
+             $realtime, writes_since_reset);
+    expect_step(flush || writes_since_reset == 0, "a write-back ahead of line A's after the core reset");
     pulse_fabric_reset();
     u_l2.hold_ready = 0;
+    expect_step(u_l2.first_write_beats == first_beats, "the L2 took a beat of line A's write-back before the fabric reset ended");
 
-    // Read line A back after both resets
-    send_pair(0, 24'h680000);
+    // Check that A's new depth reached the L2 and comes back on a read
+    if (flush) begin
+      u_link.announce("spare: count, line A evicted clean by a miss on B");
+      send_pair(LINE_B_QUAD_ROW, 24'hFFFFFF);
+    end
     wait_idle();
+    $display("[%0.1f ns] spare: count, L2 holds 0x%06h for line A", $realtime,
+             l2_memory.read_element(line_a, 0) & 32'hFF_FFFF);
+    expect_step(l2_memory.read_element(line_a, 0) == {8'h00, new_depth},
+                "line A's new depth never reached the L2");
+    u_link.announce($sformatf("spare: count, line A read back, 0x%06h must fail", new_probe));
+    send_pair(LINE_A_QUAD_ROW, new_probe);
+    wait_idle();
+    expect_step(outcome_back(1).pass == 2'b00, "read-back of line A passed");
+    flush_and_compare($sformatf("the write-back count case with %0s", flush ? "a flush" : "an eviction"));
+  endtask
 
+  task automatic test_spare();
+    default_layout(DEPTH_LESS, 1, BLEND_ADD);
+    preset_depth(0, 0, 16, 120, '{24'h800000});
+    send_config(layout);
+
+    // Run the counterexamples of the pipeline and protocol models
+    spare_bypass_distances();
+    spare_shared_entry_misses();
+    spare_write_back_count(0, 24'h700000, 24'h600000);
+    spare_write_back_count(1, 24'h580000, 24'h500000);
+
+    // Send mixed traffic
     u_link.announce("spare: mixed traffic");
     default_layout(DEPTH_LEQUAL, 1, BLEND_ALPHA);
     layout.depth_pitch_log2 = 6;

@@ -26,6 +26,13 @@ package rop_tb_pkg;
     end
   endfunction
 
+  // Outcome as seen on the result port, with the cycle its half-quad was taken
+  typedef struct {
+    longint taken_cycle;
+    logic [1:0] pass;
+    logic late;
+  } outcome_t;
+
   // Repeatable random numbers (xorshift32), one stream per user
   class random_stream;
     logic [31:0] state;
