@@ -23,7 +23,7 @@ measured figure, with the run that made it.
 | modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
 | port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
 | sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
-| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point; the late point has the same 3-stage pipeline, measured at the ports as 17 cycles from the link | `make test`, 069be95 |
+| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point (`bench_max_depth_hit_cycles`); the late point uses the same 3-stage pipeline, and at the ports its outcome comes 17 cycles after the link transfer on a texture hit (`depth_hit_late_cycles`, 94 in the texture run, whose probe misses the texture cache) | `make test`, 069be95 |
 | outline | about 1.5:1, 52% starting utilization | core 226.8 x 151.2 um, 1.50:1, 52.7% | runs/003 |
 | signal and supply layers | signals M1 to M7, power M8 and M9 | set in the flow; not yet routed | flow/settings.tcl |
 | static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
