@@ -5,7 +5,8 @@ Two Murphi models check the parts of the slice where requests meet on one line.
 ``model/l2_protocol.m`` holds the messages between the caches, ``l2_port``,
 ``fabric_if`` and the L2 with both resets. ``model/depth_pipeline.m`` holds the
 depth pipeline cycle by cycle with its tag, pin and fill tables. Both were written
-and checked before the RTL of these units.
+and checked before the RTL of these units. The depth model was later changed to
+the two-cycle lookahead check of the RTL.
 
 Running the models
 ------------------
@@ -20,7 +21,10 @@ missing tool makes the script exit with 1. It was seen to fail on a model that
 rumur rejects, on a failed property and a deadlock in broken copies of the models,
 on a time-out and without ``rumur``. A compile error was not tried.
 
-The figures below come from one run of ``model/run.sh`` on this machine.
+The figures below come from one run of ``model/run.sh`` on this machine, after the
+depth model was changed to the two-cycle check. The times are those of the
+verifiers. Generating and compiling adds about 25 s a model, and the whole run took
+5 min 15 s.
 
 .. list-table::
    :header-rows: 1
@@ -33,17 +37,18 @@ The figures below come from one run of ``model/run.sh`` on this machine.
    * - ``l2_protocol``
      - 2,046,838
      - 11,701,756
-     - 72 s
+     - 76 s
      - No error found
    * - ``depth_pipeline``
-     - 3,229,227
-     - 30,838,599
-     - 127 s
+     - 5,329,497
+     - 22,234,481
+     - 203 s
      - No error found
 
 Deadlock is rumur's stuttering check, which fails on a state in which no rule
-changes the state. Data values are a scalarset of two values, so rumur folds
-states that differ only by a renaming of values.
+changes the state. The depth model adds a check of its own, described with that
+model. Data values are a scalarset of two values, so rumur folds states that
+differ only by a renaming of values.
 
 L2 protocol model
 -----------------
@@ -153,8 +158,18 @@ Depth pipeline model
 --------------------
 
 One rule fires per ``core_clk`` edge and moves every stage. Its choices are whether
-a half-quad arrives on the link (its line and depth) and which pending fill, if
-any, lands at that edge.
+a half-quad arrives on the link (its line and depth), which pending fill, if any,
+lands at that edge, and whether the color cache accepts in a second check cycle.
+
+The lookahead check takes two cycles. In the first, the depth cache stores the
+entry of the half-quad's index. In the second, it compares the stored tag with the
+half-quad's line and accepts on a hit, or on a miss when the stored entry was
+unpinned, and then updates its tags. An unpin or a fill can land between the two
+cycles. The pin count takes the pin one edge after the accept, and a first cycle
+that falls on that pending pin counts the index as pinned. A check that fails
+repeats both cycles, so it takes at most one half-quad every two cycles. A
+half-quad leaves the check once both caches have accepted it and entry or the
+lookahead queue can take it.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +177,11 @@ any, lands at that edge.
    * - stage
      - work in its cycle
    * - address
-     - none in the model
-   * - lookahead check
-     - first tag port, pin count, starts the eviction or fill on a miss to an unpinned index
+     - holds the next half-quad, as the second check slot of ``frag_in`` does
+   * - lookahead check, first cycle
+     - first tag port, stores the entry's tag, valid and dirty bits and whether it is unpinned
+   * - lookahead check, second cycle
+     - compares the stored tag, accepts from the stored bits, starts the eviction or fill on a miss
    * - lookahead queue
      - 2 entries, between the check and entry
    * - entry
@@ -193,20 +210,29 @@ any, lands at that edge.
      - function notequal with writes on, so a pass always changes the stored depth
    * - fill latency
      - any, fills of the two entries in any order
+   * - color cache
+     - accepts or waits in any second check cycle, chosen freely
 
 The model checks the following:
 
 - every test runs in link order and reads the depth that a reference memory,
   updated by each test in link order, holds for its line,
-- pins equal the number of checked half-quads on each index, no line that a queued
-  or in-flight half-quad checked is replaced before its result, and every SRAM
-  write lands in its own line,
+- pins, with a pin still pending, equal the number of half-quads on each index that
+  the depth cache accepted, no line that such a half-quad checked is replaced before
+  its result, and every SRAM write lands in its own line,
+- a miss replaces only a line whose fill has completed, and never a dirty line
+  without its write-back, which the stored dirty bit decides,
 - an eviction reads the depth that the reference holds, so every write to the line
   has landed, and a fill returns the L2's copy of that depth,
 - a test that waits at entry waits only for the fill of its own line,
 - a late half-quad is in the texture stages only while the prediction bit is set,
   so the two test points never want the test pipeline in one cycle,
-- no deadlock.
+- no deadlock, by rumur's stuttering check and by the invariant "no deadlock".
+
+A check that fails forever changes its phase at every edge, so rumur's stuttering
+check never sees it. The invariant "no deadlock" therefore runs two edges ahead
+with no link transfer, no fill and the color cache accepting. It fails when the
+state comes back unchanged while no fill is pending and no half-quad can enter.
 
 Decisions taken in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +245,17 @@ Decisions taken in the model
 - Forwarding and bypass match on the full line address, not on the SRAM address,
   so they stay correct for any fill latency.
 - A pin is released when the half-quad's result is registered, whether it writes
-  or not. The lookahead check sees the registered pin count.
+  or not. The RTL releases it one edge later, with the SRAM write, so the model
+  lets a check replace a line one cycle earlier than the RTL can.
+- The first check cycle sees the registered pin count and the pending pin. The
+  second cycle uses only the stored bits, so an unpin between the two cycles
+  makes the check fail and repeat.
+- The depth cache accepts whether or not the queue has room. A half-quad that it
+  accepted stays pinned in the check until the color cache has accepted too and the
+  queue has room.
+- Both caches start the check of a half-quad in the same cycle, so one phase
+  register stands for both. After one cache has accepted, the phase belongs to the
+  other.
 - An eviction read of one entry takes every bank, so it waits for a cycle in which
   entry issues no test read. A test read never waits for an eviction.
 - The prediction bit and the drain flag are sampled at the start of the cycle. A
@@ -232,7 +268,15 @@ What the model leaves out
   that a half-quad touches.
 - Coverage, other depth functions, depth writes off and configuration packets.
 - The color cache and the blend stage, whose pins and forwarding follow the same
-  rules.
+  rules. Only the color cache's answer is kept, as a free choice, so its tags,
+  pins, blend unpins and the stored bit that blocks replacing a line with a fill
+  outstanding are not checked.
+- The request engine of the depth cache. The RTL also refuses a miss while the
+  engine is busy or four reads are outstanding, which only adds waits.
+- The flush, which holds the check, and the link register and spare entry of
+  ``frag_in``. The address stage stands for the second check slot.
+- A half-quad held in the check by a full queue after both caches accepted. The
+  model has the case, but a probe found it unreachable with 3 half-quads in flight.
 - Write-backs on the fabric port, which the L2 protocol model covers. An eviction
   writes the L2 copy at once.
 - Livelock. A liveness property that the pipeline can always drain was tried, and
@@ -242,15 +286,35 @@ What the model leaves out
 Findings
 ~~~~~~~~
 
+**The two-cycle check holds.** The model with the two-cycle check found no error.
+Broken copies show that each of its rules is needed:
+
+- Without the pending pin in the first cycle, a second half-quad replaces the line
+  of the first while the first is at entry, and the model stops with "checked
+  lines stay in the cache".
+- With the stored dirty bit forced clear, it stops with "miss dropped a dirty line".
+- With misses accepted only on an invalid entry, the check waits forever and it
+  stops with "no deadlock". Rumur's stuttering check alone passes that copy.
+
+The first of these becomes a testbench case. On an idle slice, take half-quad A on
+depth line X and half-quad B on line Y, which shares X's cache entry, on the link
+back to back, with X present and not dirty. B's first check cycle falls in the
+cycle after A's accept, while A's pin is still pending. B must wait at the check
+until A's result is registered, A must read X, and both outcomes must match the
+reference.
+
 **The bypass needs two writes.** With only the last write in the bypass, a
 half-quad whose SRAM read falls on the edge where an older write to the same word
-lands reads the old depth. The model stopped with "test read a stale depth".
-Without forwarding, and without pins, it stopped at once as expected. These
-become testbench cases, each on an idle slice with the depth line present, depth
-function notequal or less, and the first half-quad passing:
+lands reads the old depth. The model stopped with "test read a stale depth", and
+the model with the two-cycle check stops the same way. Without forwarding, and
+without pins, it stopped at once as expected. These become testbench cases, each
+with depth function notequal or less and the first half-quad passing. The check
+takes at most one half-quad every two cycles, so tests one cycle apart need a first
+half-quad that waits, for example at entry for the fill of its missing line, while
+the second catches up. Probes found all three spacings in the two-cycle model:
 
-1. Two half-quads on the same pixels, taken on the link in consecutive cycles
-   (forwarding).
+1. Two half-quads on the same pixels whose tests reach the compare in consecutive
+   cycles (forwarding).
 2. The same, two cycles apart (the write that landed at the last edge).
 3. The same, three cycles apart (the write that lands at the read's own edge).
 4. Two half-quads back to back whose depth lines share one cache entry, both
@@ -258,9 +322,10 @@ function notequal or less, and the first half-quad passing:
    result, and both outcomes must match the reference.
 
 **The eviction wait never acts.** A probe that looks for an eviction pending while
-the result register holds a write to the same entry found none. The lookahead
-check sees the registered pin count, so the eviction starts at least one cycle
-after the last write was registered and reads after it landed. The RTL still
+the result register holds a write to the same entry found none, before and after
+the change to the two-cycle check. The first check cycle sees the registered pin
+count and the second replaces the line, so the eviction starts at least two
+cycles after the last write was registered and reads after it landed. The RTL still
 needs the wait, and an assertion on it, if the pin is ever released earlier.
 
 Reachability probes
@@ -268,7 +333,10 @@ Reachability probes
 
 Each probe is a copy of a model with one extra invariant that a state of interest
 never occurs. It was run by hand and is not part of ``make model``. Every probe
-below found its state, so the checks above do not pass for lack of traffic.
+below found its state, so the checks above do not pass for lack of traffic. The
+depth probes were run again on the model with the two-cycle check. Two depth
+probes found nothing: an eviction pending while the result register holds a write
+to its entry, and a half-quad held in the check by a full queue.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +361,15 @@ below found its state, so the checks above do not pass for lack of traffic.
      - a drain with late half-quads still in the texture stages
    * - ``depth_pipeline``
      - a full lookahead queue
+   * - ``depth_pipeline``
+     - an unpin between the two check cycles, so the check fails on an index that is free at its second cycle
+   * - ``depth_pipeline``
+     - a first check cycle in which only the pending pin holds the index
+   * - ``depth_pipeline``
+     - a hit in the second check cycle on a line whose fill can land at that edge
+   * - ``depth_pipeline``
+     - a half-quad accepted by the depth cache and waiting for the color cache
+   * - ``depth_pipeline``
+     - a miss accepted on a dirty line
+   * - ``depth_pipeline``
+     - a test forwarded from the result register, and one from each bypass entry

@@ -39,31 +39,49 @@ type
     victim: Line;
   end;
 
+  -- Check registers, the entry fields are those stored in the first cycle
+  Check: record
+    answer: boolean;
+    depth_done: boolean;
+    color_done: boolean;
+    tag_valid: boolean;
+    tag_line: Line;
+    dirty: boolean;
+    unpinned: boolean;
+    pin_pending: boolean;
+    pin_index: Index;
+  end;
+
+  Pipeline: record
+    -- frag_in
+    address_stage: HalfQuad;
+    check_stage: HalfQuad;
+    check: Check;
+    queue: array [0..QUEUE_SIZE-1] of HalfQuad;
+    queue_count: 0..QUEUE_SIZE;
+
+    -- depth_unit
+    entry: HalfQuad;
+    texture: array [1..2] of HalfQuad;
+    read: HalfQuad;
+    compare: HalfQuad;
+    result: Result;
+    bypass: array [1..2] of Result;
+    visible: boolean;
+    draining: boolean;
+
+    -- depth_cache
+    tags: array [Index] of Tag;
+    pins: array [Index] of PinCount;
+    sram: array [Index] of Value;
+
+    -- L2 and reference
+    l2: array [Line] of Value;
+    reference: array [Line] of Value;
+  end;
+
 var
-  -- frag_in
-  address_stage: HalfQuad;
-  check_stage: HalfQuad;
-  queue: array [0..QUEUE_SIZE-1] of HalfQuad;
-  queue_count: 0..QUEUE_SIZE;
-
-  -- depth_unit
-  entry: HalfQuad;
-  texture: array [1..2] of HalfQuad;
-  read: HalfQuad;
-  compare: HalfQuad;
-  result: Result;
-  bypass: array [1..2] of Result;
-  visible: boolean;
-  draining: boolean;
-
-  -- depth_cache
-  tags: array [Index] of Tag;
-  pins: array [Index] of PinCount;
-  sram: array [Index] of Value;
-
-  -- L2 and reference
-  l2: array [Line] of Value;
-  reference: array [Line] of Value;
+  pipe: Pipeline;
 
 -- Helpers
 
@@ -91,78 +109,70 @@ begin
   end;
 end;
 
-function CountInFlight(): 0..IN_FLIGHT+2;
+procedure ForgetEntry(var check: Check);
+begin
+  undefine check.tag_valid;
+  undefine check.tag_line;
+  undefine check.dirty;
+  undefine check.unpinned;
+end;
+
+function CountInFlight(var pipe: Pipeline): 0..IN_FLIGHT+2;
 var count: 0..IN_FLIGHT+2;
 begin
   count := 0;
-  if address_stage.valid then count := count + 1; end;
-  if check_stage.valid then count := count + 1; end;
-  count := count + queue_count;
-  if entry.valid then count := count + 1; end;
-  if texture[1].valid then count := count + 1; end;
-  if texture[2].valid then count := count + 1; end;
-  if read.valid then count := count + 1; end;
-  if compare.valid then count := count + 1; end;
+  if pipe.address_stage.valid then count := count + 1; end;
+  if pipe.check_stage.valid then count := count + 1; end;
+  count := count + pipe.queue_count;
+  if pipe.entry.valid then count := count + 1; end;
+  if pipe.texture[1].valid then count := count + 1; end;
+  if pipe.texture[2].valid then count := count + 1; end;
+  if pipe.read.valid then count := count + 1; end;
+  if pipe.compare.valid then count := count + 1; end;
   return count;
 end;
 
-function LateInFlight(): boolean;
+function LateInFlight(var pipe: Pipeline): boolean;
 begin
-  return texture[1].valid | texture[2].valid
-       | (entry.valid & entry.late)
-       | (read.valid & read.late)
-       | (compare.valid & compare.late);
+  return pipe.texture[1].valid | pipe.texture[2].valid
+       | (pipe.entry.valid & pipe.entry.late)
+       | (pipe.read.valid & pipe.read.late)
+       | (pipe.compare.valid & pipe.compare.late);
 end;
 
--- A lookahead check passes on a hit, on a fill already pending for the
--- same line, or on a miss to an unpinned index.
-function CheckPasses(hq: HalfQuad): boolean;
-var i: Index;
+function ColorAnswers(var pipe: Pipeline): boolean;
 begin
-  i := IndexOf(hq.line);
-  if tags[i].state != Invalid & tags[i].line = hq.line then
-    return true;
-  end;
-  return pins[i] = 0;
-end;
-
-procedure ApplyCheck(hq: HalfQuad);
-var i: Index;
-begin
-  i := IndexOf(hq.line);
-  if !(tags[i].state != Invalid & tags[i].line = hq.line) then
-    if tags[i].state = Valid & tags[i].dirty then
-      tags[i].victim := tags[i].line;
-      tags[i].state := Evicting;
-    else
-      undefine tags[i].victim;
-      tags[i].state := Filling;
-    end;
-    tags[i].line := hq.line;
-    undefine tags[i].dirty;
-  end;
-  pins[i] := pins[i] + 1;
+  return pipe.check_stage.valid & !pipe.check.color_done & pipe.check.answer;
 end;
 
 -- One clock edge
 
-procedure Step(arrive: boolean; new_line: Line; new_depth: Value;
-               fill: FillChoice);
+procedure Step(var pipe: Pipeline; arrive: boolean; new_line: Line;
+               new_depth: Value; fill: FillChoice; color_accepts: boolean);
 var
   stored: Value;
   pass: boolean;
   next_result: Result;
   next_read: HalfQuad;
   next_compare: HalfQuad;
+  next_check: Check;
+  replaced: Tag;
+  check_index: Index;
+  depth_asks: boolean;
+  color_asks: boolean;
+  hit: boolean;
+  depth_accept: boolean;
+  color_accept: boolean;
+  check_ready: boolean;
+  queue_full: boolean;
+  leave: boolean;
   entry_reads: boolean;
   entry_free: boolean;
   texture2_free: boolean;
   texture1_free: boolean;
-  check_ready: boolean;
   head: HalfQuad;
   head_from_queue: boolean;
   head_taken: boolean;
-  check_free: boolean;
   address_free: boolean;
   i: Index;
   value: Value;
@@ -170,10 +180,74 @@ var
   was_visible: boolean;
   was_draining: boolean;
 begin
+  alias
+    address_stage: pipe.address_stage;
+    check_stage: pipe.check_stage;
+    check: pipe.check;
+    queue: pipe.queue;
+    queue_count: pipe.queue_count;
+    entry: pipe.entry;
+    texture: pipe.texture;
+    read: pipe.read;
+    compare: pipe.compare;
+    result: pipe.result;
+    bypass: pipe.bypass;
+    visible: pipe.visible;
+    draining: pipe.draining;
+    tags: pipe.tags;
+    pins: pipe.pins;
+    sram: pipe.sram;
+    l2: pipe.l2;
+    reference: pipe.reference
+  do
+
   -- registered state seen by this cycle
   was_visible := visible;
   was_draining := draining;
-  check_ready := check_stage.valid & CheckPasses(check_stage);
+  queue_full := queue_count = QUEUE_SIZE;
+  next_check := check;
+  ForgetEntry(next_check);
+
+  -- answer from the stored entry in the second cycle of the check
+  depth_asks := check_stage.valid & !check.depth_done;
+  color_asks := check_stage.valid & !check.color_done;
+  hit := false;
+  depth_accept := false;
+  if depth_asks & check.answer then
+    hit := check.tag_valid & check.tag_line = check_stage.line;
+    depth_accept := hit | check.unpinned;
+  end;
+  color_accept := color_asks & check.answer & color_accepts;
+  check_ready := check_stage.valid
+               & (check.depth_done | depth_accept)
+               & (check.color_done | color_accept);
+
+  -- store the entry in the first cycle, a pending pin counts as held
+  if check_stage.valid then
+    check_index := IndexOf(check_stage.line);
+    replaced := tags[check_index];
+    if depth_asks & !check.answer then
+      next_check.tag_valid := tags[check_index].state != Invalid;
+      if next_check.tag_valid then
+        next_check.tag_line := tags[check_index].line;
+      end;
+      next_check.dirty := tags[check_index].state = Valid
+                        & tags[check_index].dirty;
+      next_check.unpinned := pins[check_index] = 0
+                           & !(check.pin_pending & check.pin_index = check_index);
+    end;
+  end;
+
+  -- count the pin one cycle after the accept
+  if check.pin_pending then
+    pins[check.pin_index] := pins[check.pin_index] + 1;
+  end;
+  next_check.pin_pending := depth_accept;
+  if depth_accept then
+    next_check.pin_index := check_index;
+  else
+    undefine next_check.pin_index;
+  end;
 
   -- forward and compare
   EmptyResult(next_result);
@@ -332,8 +406,28 @@ begin
     end;
   end;
 
-  -- lookahead queue and check
-  check_free := !check_stage.valid;
+  -- replace the line on an accepted miss, deciding the eviction from the stored entry
+  if depth_accept & !hit then
+    if replaced.state = Evicting | replaced.state = Filling then
+      error "miss replaced a line whose fill is outstanding";
+    end;
+    if tags[check_index].state = Valid & tags[check_index].dirty
+       & !(check.tag_valid & check.dirty) then
+      error "miss dropped a dirty line";
+    end;
+    if check.tag_valid & check.dirty then
+      tags[check_index].victim := check.tag_line;
+      tags[check_index].state := Evicting;
+    else
+      undefine tags[check_index].victim;
+      tags[check_index].state := Filling;
+    end;
+    tags[check_index].line := check_stage.line;
+    undefine tags[check_index].dirty;
+  end;
+
+  -- lookahead queue, a full queue holds the accepted half-quad in the check
+  leave := false;
   if head_taken & head_from_queue then
     for k: 0..QUEUE_SIZE-2 do
       queue[k] := queue[k + 1];
@@ -343,21 +437,36 @@ begin
   end;
   if check_ready then
     if head_taken & !head_from_queue then
-      ApplyCheck(check_stage);
-      Empty(check_stage);
-      check_free := true;
-    elsif queue_count < QUEUE_SIZE then
-      ApplyCheck(check_stage);
+      leave := true;
+    elsif !queue_full then
       queue[queue_count] := check_stage;
       queue_count := queue_count + 1;
-      Empty(check_stage);
-      check_free := true;
+      leave := true;
     end;
   end;
 
+  -- a failed check repeats both cycles
+  if leave then
+    Empty(check_stage);
+  end;
+  if check_stage.valid then
+    next_check.answer := (depth_asks | color_asks) & !check.answer;
+    next_check.depth_done := check.depth_done | depth_accept;
+    next_check.color_done := check.color_done | color_accept;
+  else
+    next_check.answer := false;
+    next_check.depth_done := false;
+    next_check.color_done := false;
+    ForgetEntry(next_check);
+  end;
+  if !next_check.answer then
+    ForgetEntry(next_check);
+  end;
+  check := next_check;
+
   -- address stage
   address_free := !address_stage.valid;
-  if address_stage.valid & check_free then
+  if address_stage.valid & !check_stage.valid then
     check_stage := address_stage;
     Empty(address_stage);
     address_free := true;
@@ -367,18 +476,45 @@ begin
   compare := next_compare;
 
   -- drain ends when every late half-quad has been tested
-  if draining & !LateInFlight() then
+  if draining & !LateInFlight(pipe) then
     draining := false;
     visible := false;
   end;
 
   -- link transfer
-  if arrive & address_free & CountInFlight() < IN_FLIGHT then
-    address_stage.ahead := CountInFlight();
+  if arrive & address_free & CountInFlight(pipe) < IN_FLIGHT then
+    address_stage.ahead := CountInFlight(pipe);
     address_stage.valid := true;
     address_stage.line := new_line;
     address_stage.depth := new_depth;
   end;
+
+  end;
+end;
+
+-- A check that fails forever changes its phase on every edge, so the stuttering
+-- deadlock check never fires on it. Stuck() runs two edges without a link
+-- transfer or a fill instead, with the color cache accepting. The state is stuck
+-- when it comes back unchanged and neither a transfer nor a fill could land.
+function Stuck(var pipe: Pipeline): boolean;
+var ahead: Pipeline;
+begin
+  for i: Index do
+    if pipe.tags[i].state = Filling then
+      return false;
+    end;
+  end;
+  if !pipe.address_stage.valid & CountInFlight(pipe) < IN_FLIGHT then
+    return false;
+  end;
+  if pipe.read.valid | pipe.compare.valid | pipe.result.valid
+     | pipe.bypass[1].valid | pipe.bypass[2].valid then
+    return false;
+  end;
+  ahead := pipe;
+  Step(ahead, false, 0, pipe.reference[0], INDICES, true);
+  Step(ahead, false, 0, pipe.reference[0], INDICES, true);
+  return ahead = pipe;
 end;
 
 -- Start state
@@ -386,51 +522,64 @@ end;
 ruleset initial: Value do
 startstate "reset"
 begin
-  Empty(address_stage);
-  Empty(check_stage);
+  alias check: pipe.check do
+  Empty(pipe.address_stage);
+  Empty(pipe.check_stage);
+  check.answer := false;
+  check.depth_done := false;
+  check.color_done := false;
+  ForgetEntry(check);
+  check.pin_pending := false;
+  undefine check.pin_index;
   for k: 0..QUEUE_SIZE-1 do
-    Empty(queue[k]);
+    Empty(pipe.queue[k]);
   end;
-  queue_count := 0;
-  Empty(entry);
-  Empty(texture[1]);
-  Empty(texture[2]);
-  Empty(read);
-  Empty(compare);
-  EmptyResult(result);
-  EmptyResult(bypass[1]);
-  EmptyResult(bypass[2]);
-  visible := false;
-  draining := false;
+  pipe.queue_count := 0;
+  Empty(pipe.entry);
+  Empty(pipe.texture[1]);
+  Empty(pipe.texture[2]);
+  Empty(pipe.read);
+  Empty(pipe.compare);
+  EmptyResult(pipe.result);
+  EmptyResult(pipe.bypass[1]);
+  EmptyResult(pipe.bypass[2]);
+  pipe.visible := false;
+  pipe.draining := false;
   for i: Index do
-    tags[i].state := Invalid;
-    undefine tags[i].line;
-    undefine tags[i].dirty;
-    undefine tags[i].victim;
-    pins[i] := 0;
-    undefine sram[i];
+    pipe.tags[i].state := Invalid;
+    undefine pipe.tags[i].line;
+    undefine pipe.tags[i].dirty;
+    undefine pipe.tags[i].victim;
+    pipe.pins[i] := 0;
+    undefine pipe.sram[i];
   end;
   for l: Line do
-    l2[l] := initial;
-    reference[l] := initial;
+    pipe.l2[l] := initial;
+    pipe.reference[l] := initial;
+  end;
   end;
 end;
 end;
 
 -- Clock edges
 
-ruleset fill: FillChoice do
+ruleset fill: FillChoice; color: boolean do
   rule "edge"
+    (fill < INDICES -> pipe.tags[fill].state = Filling)
+    & (color -> ColorAnswers(pipe))
+  ==>
   begin
-    Step(false, 0, reference[0], fill);
+    Step(pipe, false, 0, pipe.reference[0], fill, color);
   end;
 
   ruleset line: Line; depth: Value do
     rule "edge with link transfer"
-      CountInFlight() < IN_FLIGHT
+      CountInFlight(pipe) < IN_FLIGHT
+      & (fill < INDICES -> pipe.tags[fill].state = Filling)
+      & (color -> ColorAnswers(pipe))
     ==>
     begin
-      Step(true, line, depth, fill);
+      Step(pipe, true, line, depth, fill, color);
     end;
   end;
 end;
@@ -438,24 +587,33 @@ end;
 -- Properties
 
 invariant "one test point at a time"
-  (texture[1].valid | texture[2].valid) -> visible;
+  (pipe.texture[1].valid | pipe.texture[2].valid) -> pipe.visible;
 
 invariant "pins count the checked half-quads"
   forall i: Index do
-    pins[i] = (entry.valid & IndexOf(entry.line) = i ? 1 : 0)
-            + (texture[1].valid & IndexOf(texture[1].line) = i ? 1 : 0)
-            + (texture[2].valid & IndexOf(texture[2].line) = i ? 1 : 0)
-            + (read.valid & IndexOf(read.line) = i ? 1 : 0)
-            + (compare.valid & IndexOf(compare.line) = i ? 1 : 0)
-            + (queue[0].valid & IndexOf(queue[0].line) = i ? 1 : 0)
-            + (queue[1].valid & IndexOf(queue[1].line) = i ? 1 : 0)
+    pipe.pins[i]
+      + (pipe.check.pin_pending & pipe.check.pin_index = i ? 1 : 0)
+    = (pipe.check_stage.valid & pipe.check.depth_done
+       & IndexOf(pipe.check_stage.line) = i ? 1 : 0)
+    + (pipe.queue[0].valid & IndexOf(pipe.queue[0].line) = i ? 1 : 0)
+    + (pipe.queue[1].valid & IndexOf(pipe.queue[1].line) = i ? 1 : 0)
+    + (pipe.entry.valid & IndexOf(pipe.entry.line) = i ? 1 : 0)
+    + (pipe.texture[1].valid & IndexOf(pipe.texture[1].line) = i ? 1 : 0)
+    + (pipe.texture[2].valid & IndexOf(pipe.texture[2].line) = i ? 1 : 0)
+    + (pipe.read.valid & IndexOf(pipe.read.line) = i ? 1 : 0)
+    + (pipe.compare.valid & IndexOf(pipe.compare.line) = i ? 1 : 0)
   endforall;
 
 invariant "checked lines stay in the cache"
   forall k: 0..QUEUE_SIZE-1 do
-    queue[k].valid -> tags[IndexOf(queue[k].line)].line = queue[k].line
+    pipe.queue[k].valid
+      -> pipe.tags[IndexOf(pipe.queue[k].line)].line = pipe.queue[k].line
   endforall
-  & (entry.valid -> tags[IndexOf(entry.line)].line = entry.line)
-  & (read.valid -> tags[IndexOf(read.line)].line = read.line)
-  & (compare.valid -> tags[IndexOf(compare.line)].line = compare.line);
+  & (pipe.check_stage.valid & pipe.check.depth_done
+     -> pipe.tags[IndexOf(pipe.check_stage.line)].line = pipe.check_stage.line)
+  & (pipe.entry.valid -> pipe.tags[IndexOf(pipe.entry.line)].line = pipe.entry.line)
+  & (pipe.read.valid -> pipe.tags[IndexOf(pipe.read.line)].line = pipe.read.line)
+  & (pipe.compare.valid -> pipe.tags[IndexOf(pipe.compare.line)].line = pipe.compare.line);
 
+invariant "no deadlock"
+  !Stuck(pipe);
