@@ -11,8 +11,9 @@ Yosys and OpenROAD Tcl, one script per stage, driven by make.
 ![Placed slice](runs/003-placement.png)
 
 The slice is **not signed off**. The RTL, the testbench and the flow through
-placement are complete at full size; clock trees, routing, GDS and the full sign-off
-run are the next milestone. The table gives every target against the latest
+placement are complete at full size. Scan stitching, clock trees, routing, GDS and
+hand-off are scripted and were tried, but have not yet run through, and the full
+sign-off run is the next milestone. The table gives every target against the latest
 measured figure, with the run that made it.
 
 | target | requirement | measured | run, commit |
@@ -47,10 +48,13 @@ with `read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/rop_slice/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-withdrawn check-floorplan` | the project's own placed-design checks |
-| `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI) |
+| `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 5 minutes) |
+| `make gds`, `make handoff`, `make check-backend` | scan stitching, clock trees, routing, fill, GDS, hand-off views and the back-end checks; written and tried, not yet run through on the current design (runs/004) |
 
 `build/` is best a link to a folder under `/var/cache`. CI (`.ci/run`) runs `make test`,
-the flow through placement, the early sign-off and the project checks.
+the flow through placement, the early sign-off and the project checks. A dry run of it
+in a fresh clone with an empty HOME passed in 47 minutes, 25 of them in global placement,
+which is over the 20-minute aim.
 
 ## Documents
 
