@@ -146,8 +146,11 @@ of ``frag_in`` to three cycles was reviewed in the same way and is the last row.
        the depth pipeline model once ``make model`` passes with its two-cycle check
 
 The runs ``test=depth``, ``test=blend``, ``test=hazards`` and ``test=backpressure``
-cover the arithmetic, the forwarding distances of one to three cycles and stalls on
-every port. ``test=spare`` carries each counterexample that a model found, as a named
-phase that fails when its sequence is not reached: same pixels 1, 2 and 3 cycles apart
-at both test points, back-to-back misses on one depth entry, and a write-back finished
-after a core reset followed by a fabric reset before the next write-back is accepted.
+cover the arithmetic and stalls on every port. ``test=hazards`` spaces same-pixel
+half-quads one to three cycles apart on the link, which the two-cycle check stretches
+at the compare. ``test=spare`` carries each counterexample that a model found, as a
+named phase that fails when its sequence is not reached: same-pixel pairs that reach
+the compare 1, 2 and 3 cycles apart at both test points (queued behind a half-quad
+that waits for its fill), back-to-back misses on one depth entry, a miss on an entry
+whose pin is still pending, and a write-back finished after a core reset followed by a
+fabric reset before the next write-back is accepted.

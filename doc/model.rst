@@ -321,6 +321,12 @@ the second catches up. Probes found all three spacings in the two-cycle model:
    missing. The second must wait at the lookahead check until the first has its
    result, and both outcomes must match the reference.
 
+In the RTL the first half-quad queued behind a waiting one enters the depth unit
+three cycles after it, and at the late point half-quads keep the two-cycle spacing
+of the check, so ``test=spare`` tries several arrangements of a waiting leader and
+fillers until the outcomes come exactly the wanted distance apart, and fails if none
+does.
+
 **The eviction wait never acts.** A probe that looks for an eviction pending while
 the result register holds a write to the same entry found none, before and after
 the change to the two-cycle check. The first check cycle sees the registered pin

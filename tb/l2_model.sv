@@ -59,15 +59,16 @@ module l2_model
     logic write;
     logic [1:0] id;
     line_addr_t address;
+    line_t data;
   } logged_request_t;
 
   bit keep_log = 0;
   logged_request_t request_log [$];
   realtime last_write_time = 0;
 
-  function automatic void log_request(logic write, logic [1:0] id, line_addr_t address);
+  function automatic void log_request(logic write, logic [1:0] id, line_addr_t address, line_t data);
     if (keep_log) begin
-      request_log.push_back('{write: write, id: id, address: address});
+      request_log.push_back('{write: write, id: id, address: address, data: data});
     end
   endfunction
 
@@ -119,7 +120,7 @@ module l2_model
                                  request.address));
       end
       l2_memory.write_line(write_head.address, {request.data, write_head.data});
-      log_request(1, write_head.id, write_head.address);
+      log_request(1, write_head.id, write_head.address, {request.data, write_head.data});
       last_write_time = $realtime;
       write_open = 0;
       writes_taken++;
@@ -164,7 +165,7 @@ module l2_model
     end
     reads.push_back('{address: request.address, id: request.id, data: l2_memory.read_line(request.address),
                       due: cycle + latency + ((latency_spread != 0) ? random.below(latency_spread + 1) : 0)});
-    log_request(0, request.id, request.address);
+    log_request(0, request.id, request.address, '0);
     reads_taken++;
   endfunction
 

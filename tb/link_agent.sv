@@ -166,7 +166,8 @@ module link_agent
     // The outcome appeared after the previous edge
     last_latency = int'(cycle - 1 - taken[0].cycle) - FRAG_IN_DELAY;
     last_late = frag_result_late;
-    recent.push_back('{taken_cycle: taken[0].cycle, pass: frag_result_pass, late: frag_result_late});
+    recent.push_back('{taken_cycle: taken[0].cycle, result_cycle: cycle - 1, pass: frag_result_pass,
+                      late: frag_result_late});
     if (recent.size() > RECENT_OUTCOMES) begin
       void'(recent.pop_front());
     end

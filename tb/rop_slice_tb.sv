@@ -1021,58 +1021,168 @@ module rop_slice_tb;
     return link_beats::make_fragment(depth, 16'h0010, 16'h0010, 32'h80FF_4020);
   endfunction
 
-  task automatic send_pair(int quad_y, logic [23:0] depth, int gap = 0);
-    send_quad(0, quad_y, 0, 2'b11, 0, 0, plain_fragment(depth), plain_fragment(depth), gap);
+  task automatic send_pair(int quad_y, logic [23:0] depth, int gap = 0, int quad_x = 0);
+    send_quad(quad_x, quad_y, 0, 2'b11, 0, 0, plain_fragment(depth), plain_fragment(depth), gap);
   endtask
 
-  // Set the prediction bit of an idle slice with one half-quad on the given quad
-  // row. A hidden one tested at either point leaves the bit 0 and a visible one
+  // Set the prediction bit of an idle slice with one half-quad on the given quad.
+  // A hidden one tested at either point leaves the bit 0 and a visible one
   // leaves it 1. Depth writes stay off, so the stored depth is kept.
-  task automatic steer_prediction(int quad_y, bit late);
+  task automatic steer_prediction(int quad_y, bit late, int quad_x = 0);
     send_depth(late ? DEPTH_ALWAYS : DEPTH_NEVER, 0);
-    send_pair(quad_y, 24'hFFFFFF);
+    send_pair(quad_y, 24'hFFFFFF, 0, quad_x);
   endtask
 
-  // Depth pipeline model, bypass finding: two half-quads on the same pixels taken
-  // 1, 2 and 3 cycles apart on an idle slice with the line present, at both test
-  // points and with functions less and notequal. The first passes and writes, and
-  // the second passes only if it reads the depth from before the first.
+  // Placement of the bypass cases. The half-quads between a pair use three present
+  // lines in tile column 1. Every attempt takes a tile row of its own for its pair
+  // (column 3) and its leader (column 2), so both lines start absent and preset.
+  localparam int BYPASS_OTHER_QUAD_X = 2;
+  localparam int BYPASS_LEADER_QUAD_X = 4;
+  localparam int BYPASS_PAIR_QUAD_X = 6;
+  localparam int BYPASS_TILE_ROWS = 60;
+  localparam int QUEUE_SETTLE_CYCLES = 12;
+  localparam int QUEUE_TIMEOUT_CYCLES = 200;
+
+  int bypass_row = 1;
+  logic [23:0] bypass_depth = 24'h700000;
+
+  // Whether the L2 took a depth read of the line since its log was cleared
+  function automatic bit depth_line_read(line_addr_t address);
+    foreach (u_l2.request_log[n]) begin
+      if (!u_l2.request_log[n].write && u_l2.request_log[n].id == ID_DEPTH &&
+          u_l2.request_log[n].address == address) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Run one arrangement of a bypass pair and return how many cycles apart the two
+  // outcomes came, or -1 when not all were tested at the intended point. The L2 is
+  // held while the half-quads are taken, so A, or the leader when there is one,
+  // waits at entry for its missing depth line while the rest queue behind it. The
+  // leader is hidden at the early point and visible at the late point, so that it
+  // leaves the prediction bit alone. A passes and writes, and B passes only if it
+  // misses A's depth.
+  task automatic bypass_attempt(int depth_func, bit late, bit leader, int ahead, int between,
+                                output int apart);
+    int pair_quad_y = 2 * bypass_row;
+    int count = int'(leader) + ahead + between + 2;
+    line_addr_t pair_line = tile_line(layout.depth_base, int'(layout.depth_pitch_log2),
+                                      BYPASS_PAIR_QUAD_X / 2, bypass_row);
+    line_addr_t leader_line = tile_line(layout.depth_base, int'(layout.depth_pitch_log2),
+                                        BYPASS_LEADER_QUAD_X / 2, bypass_row);
+    logic [23:0] first = bypass_depth;
+    logic [23:0] second = (depth_func == DEPTH_LESS) ? first + 24'd1 : first;
+    logic [23:0] other = first + 24'd8;
+    int outcomes;
+    int waited = 0;
+    string shape;
+    string results = "";
+    bit queued;
+    bit fill_read;
+    bit same_point = 1;
+
+    if (bypass_row >= BYPASS_TILE_ROWS) begin
+      fail("bench", "bypass cases ran out of preset tile rows");
+    end
+    shape = $sformatf("%0s%0sA, %0sB", leader ? "leader, " : "", ahead != 0 ? "1 other, " : "",
+                      between != 0 ? $sformatf("%0d other, ", between) : "");
+
+    // Warm the other lines, and the pair's line behind a leader, and steer the test point
+    steer_prediction(0, late, BYPASS_OTHER_QUAD_X);
+    send_pair(2, 24'hFFFFFF, 0, BYPASS_OTHER_QUAD_X);
+    send_pair(4, 24'hFFFFFF, 0, BYPASS_OTHER_QUAD_X);
+    if (leader) begin
+      send_pair(pair_quad_y, 24'hFFFFFF, 0, BYPASS_PAIR_QUAD_X);
+    end
+    send_depth(depth_func, 1);
+    wait_idle();
+
+    // Queue the half-quads behind the held fill
+    outcomes = u_link.outcomes;
+    u_l2.request_log.delete();
+    u_l2.keep_log = 1;
+    u_l2.hold_ready = 1;
+    u_link.announce($sformatf("spare: bypass, function %0d, %0s point, depths 0x%06h then 0x%06h, %0s",
+                              depth_func, late ? "late" : "early", first, second, shape));
+    if (leader) begin
+      send_pair(pair_quad_y, late ? first + 24'd4 : 24'h800000, 0, BYPASS_LEADER_QUAD_X);
+    end
+    for (int n = 0; n < ahead; n++) begin
+      send_pair(2 * n, other, 0, BYPASS_OTHER_QUAD_X);
+    end
+    send_pair(pair_quad_y, first, 0, BYPASS_PAIR_QUAD_X);
+    for (int n = ahead; n < ahead + between; n++) begin
+      send_pair(2 * n, other, 0, BYPASS_OTHER_QUAD_X);
+    end
+    send_pair(pair_quad_y, second, 0, BYPASS_PAIR_QUAD_X);
+    while ((u_link.send_queue.size() != 0 || u_link.offered) && waited < QUEUE_TIMEOUT_CYCLES) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(QUEUE_SETTLE_CYCLES);
+    queued = u_link.send_queue.size() == 0 && !u_link.offered && u_link.outcomes == outcomes;
+    u_l2.hold_ready = 0;
+    wait_idle();
+    u_l2.keep_log = 0;
+    fill_read = depth_line_read(leader ? leader_line : pair_line);
+
+    // Check that the arrangement ran as built
+    for (int back = count; back >= 1; back--) begin
+      results = {results, $sformatf(" %0d", outcome_back(back).result_cycle)};
+      same_point &= outcome_back(back).late == late;
+    end
+    apart = int'(outcome_back(1).result_cycle - outcome_back(between + 2).result_cycle);
+    $display("[%0.1f ns] spare: bypass, outcomes in cycles%s, %0s, pair %0d apart, pass %b then %b", $realtime,
+             results, same_point ? "all at that point" : "not all at that point", apart,
+             outcome_back(between + 2).pass, outcome_back(1).pass);
+    expect_step(queued, "bypass half-quads not all taken behind the held fill");
+    expect_step(fill_read, "bypass half-quad that should wait did not miss");
+    expect_step(outcome_back(between + 2).pass == 2'b11 && outcome_back(1).pass == 2'b00,
+                "bypass pair's first half-quad failed or its second passed");
+    if (!same_point) begin
+      apart = -1;
+    end
+    bypass_depth -= 24'h10;
+    bypass_row++;
+  endtask
+
+  // Depth pipeline model, bypass finding: two half-quads A and B on the same pixels
+  // whose tests reach the compare 1, 2 and 3 cycles apart, at both test points and
+  // with functions less and notequal. The check takes at most one half-quad every
+  // two cycles, so only half-quads that queued behind one waiting for its fill can
+  // meet at the compare closer than that. Arrangements are tried until the outcomes
+  // show the wanted distance, first with distance - 1 others filling the gap
+  // between A and B, then with fewer. For each, A itself waits first, then a leader
+  // waits with A and B behind it, then a leader with one other ahead of A. When the
+  // gap is filled, the outcomes from A to B come on consecutive cycles. The outcome
+  // comes a fixed 3 cycles after the test enters the depth unit, so the distance
+  // between outcomes is the distance at the compare. The arrangement that meets
+  // depends on the pipeline. On this slice the first half-quad behind a waiting one
+  // enters 3 cycles after it, and late half-quads keep the 2-cycle spacing of the
+  // check through the texture stages.
   task automatic spare_bypass_distances();
-    logic [23:0] first = 24'h700000;
     int functions [2] = '{DEPTH_LESS, DEPTH_NOTEQUAL};
 
-    $display("[%0.1f ns] spare: bypass, same pixels 1 to 3 cycles apart", $realtime);
+    $display("[%0.1f ns] spare: bypass, same pixels 1 to 3 cycles apart at the compare", $realtime);
     for (int function_index = 0; function_index < 2; function_index++) begin
       for (int late = 0; late < 2; late++) begin
         for (int distance = 1; distance <= 3; distance++) begin
-          int depth_func = functions[function_index];
-          logic [23:0] second = (depth_func == DEPTH_LESS) ? first + 24'd1 : first;
-
-          // Warm the line and steer the test point, then send the pair
-          steer_prediction(2, late);
-          send_depth(depth_func, 1);
-          wait_idle();
-          u_link.announce($sformatf("spare: bypass, function %0d, %0s point, depths 0x%06h then 0x%06h %0d cycles apart",
-                                    depth_func, late ? "late" : "early", first, second, distance));
-          send_pair(2, first);
-          send_pair(2, second, distance - 1);
-          wait_idle();
-
-          // Check that the pair ran as built
-          begin
-            outcome_t first_outcome = outcome_back(2);
-            outcome_t second_outcome = outcome_back(1);
-            int apart = int'(second_outcome.taken_cycle - first_outcome.taken_cycle);
-            $display("[%0.1f ns] spare: bypass, taken %0d cycles apart, pass %b %0s then %b %0s", $realtime,
-                     apart, first_outcome.pass, first_outcome.late ? "late" : "early", second_outcome.pass,
-                     second_outcome.late ? "late" : "early");
-            expect_step(apart == distance, $sformatf("bypass pair taken %0d cycles apart instead of %0d",
-                                                     apart, distance));
-            expect_step(first_outcome.late == late, "bypass pair's first half-quad at the other test point");
-            expect_step(first_outcome.pass == 2'b11 && second_outcome.pass == 2'b00,
-                        "bypass pair's first half-quad failed or its second passed");
+          int apart = 0;
+          string tried = "";
+          for (int between = distance - 1; between >= 0 && apart != distance; between--) begin
+            for (int leader = 0; leader < 2 && apart != distance; leader++) begin
+              for (int ahead = 0; ahead <= leader && apart != distance; ahead++) begin
+                bypass_attempt(functions[function_index], late, leader, ahead, between, apart);
+                tried = {tried, $sformatf(" %0d", apart)};
+              end
+            end
           end
-          first -= 24'h10;
+          $display("[%0.1f ns] spare: bypass, function %0d, %0s point, distance %0d, arrangements met%s cycles apart",
+                   $realtime, functions[function_index], late ? "late" : "early", distance, tried);
+          expect_step(apart == distance, $sformatf("no arrangement brought a bypass pair %0d cycles apart, %0s point",
+                                                   distance, late ? "late" : "early"));
         end
       end
     end
@@ -1092,57 +1202,93 @@ module rop_slice_tb;
     return taken;
   endfunction
 
-  // Depth pipeline model, shared entry cases: half-quads back to back on two depth
-  // lines of one cache entry (tile rows 8 apart), then each line again. The second
-  // has to wait at the lookahead check until the first has its result, so the
-  // first line is written back before the second is read. Rounds 0 and 1 are the
-  // bypass finding's case with both lines missing, on an empty entry at the early
-  // point and on an entry with a dirty line at the late point. Rounds 2 and 3 are
-  // the two-cycle check's case, with the first line present and clean, so the
-  // second is checked while the first one's pin is still pending.
-  task automatic spare_shared_entry_misses();
+  // Send A and B back to back on two depth lines of one cache entry (tile rows 8
+  // apart), then each line again, one failing and one passing, and log the L2's
+  // requests. The first line is filled clean beforehand when it should be present,
+  // which also steers the test point, and otherwise a line of another entry steers.
+  // Check that A and B were taken back to back and A was tested at the given point.
+  task automatic shared_entry_round(string name, int first_row, int second_row, bit late, bit present,
+                                    logic [23:0] depth, output line_addr_t lines [2], output string requests);
+    int apart;
+    lines[0] = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, first_row / 2);
+    lines[1] = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, second_row / 2);
+
+    // Steer the test point
+    steer_prediction(present ? first_row : 0, late);
+    send_depth(DEPTH_LESS, 1);
+    wait_idle();
+    u_l2.request_log.delete();
+    u_l2.keep_log = 1;
+
+    // Send both lines, then both again
+    u_link.announce($sformatf("spare: %0s, %0s point, A on line 0x%07h %0s, B on line 0x%07h missing, back to back",
+                              name, late ? "late" : "early", lines[0], present ? "present" : "missing", lines[1]));
+    send_pair(first_row, depth);
+    send_pair(second_row, depth);
+    send_pair(first_row, depth + 24'd1);
+    send_pair(second_row, depth - 24'd1);
+    wait_idle();
+    u_l2.keep_log = 0;
+
+    // Check that the pair ran back to back
+    apart = int'(outcome_back(3).taken_cycle - outcome_back(4).taken_cycle);
+    requests = line_requests(lines[0], lines[1]);
+    $display("[%0.1f ns] spare: %0s, A and B taken %0d cycle apart, A at the %0s point, outcomes %b %b %b %b, requests %s",
+             $realtime, name, apart, outcome_back(4).late ? "late" : "early", outcome_back(4).pass,
+             outcome_back(3).pass, outcome_back(2).pass, outcome_back(1).pass, requests);
+    expect_step(apart == 1, $sformatf("%0s pair not taken in consecutive cycles", name));
+    expect_step(outcome_back(4).late == late, $sformatf("%0s pair's A at the other test point", name));
+  endtask
+
+  // Depth pipeline model, shared entry cases, run at both test points. With both
+  // lines missing (present 0) B has to wait at the lookahead check until A has its
+  // result, so A's line is read, written and written back before B's line is read.
+  // The entry is empty at the early point and holds a dirty line at the late point.
+  //
+  // The two-cycle check's case (present 1) has line X present and clean, then A on
+  // X and B on Y. B's first check cycle falls while A's pin is still pending, so B
+  // must wait at the check until A has its result. Had B taken the entry while X
+  // looked clean, X would be dropped without a write-back and A's depth lost. The
+  // L2 must therefore see X written back with A's depth before Y is read, both
+  // must pass, and A's depth must fail the half-quad that reads X back.
+  task automatic spare_shared_entry(bit present);
     int quad_rows [4][2] = '{'{6, 22}, '{38, 54}, '{10, 26}, '{42, 58}};
-    logic [23:0] depth = 24'h600000;
+    logic [23:0] depth = present ? 24'h5C0000 : 24'h600000;
+    string name = present ? "pending pin" : "shared entry";
 
-    $display("[%0.1f ns] spare: shared entry, back-to-back half-quads on one depth entry", $realtime);
-    for (int round = 0; round < 4; round++) begin
-      bit late = round % 2 == 1;
-      bit present = round >= 2;
+    $display("[%0.1f ns] spare: %0s, A and B back to back on one depth entry, A's line %0s", $realtime, name,
+             present ? "present and clean" : "missing");
+    for (int late = 0; late < 2; late++) begin
+      int round = 2 * int'(present) + late;
       line_addr_t lines [2];
-      string expected = present ? "W1 R2" : "R1 W1 R2";
       string requests;
-      int apart;
-      for (int n = 0; n < 2; n++) begin
-        lines[n] = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, quad_rows[round][n] / 2);
+      int element = element_index(0, 2 * quad_rows[round][0]);
+      logic [31:0] written [2] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      shared_entry_round(name, quad_rows[round][0], quad_rows[round][1], late, present, depth, lines, requests);
+      if (!present) begin
+        expect_step(requests.substr(0, 7) == "R1 W1 R2",
+                    $sformatf("shared entry requests begin %s instead of R1 W1 R2", requests));
+      end else begin
+        // Find the depth that X's first write-back carried
+        foreach (u_l2.request_log[n]) begin
+          if (u_l2.request_log[n].write && u_l2.request_log[n].id == ID_DEPTH &&
+              u_l2.request_log[n].address == lines[0] && written[0] == 32'hFFFF_FFFF) begin
+            written[0] = u_l2.request_log[n].data[32*element +: 32];
+            written[1] = u_l2.request_log[n].data[32*(element + 1) +: 32];
+          end
+        end
+        $display("[%0.1f ns] spare: pending pin, X written back with 0x%06h 0x%06h", $realtime,
+                 written[0][23:0], written[1][23:0]);
+
+        // Check the order, the outcomes and the write-back
+        expect_step(outcome_back(4).pass == 2'b11 && outcome_back(3).pass == 2'b11 &&
+                    outcome_back(2).pass == 2'b00 && outcome_back(1).pass == 2'b11,
+                    "pending pin outcomes are not pass, pass, fail, pass");
+        expect_step(requests.substr(0, 4) == "W1 R2",
+                    $sformatf("pending pin requests begin %s instead of W1 R2", requests));
+        expect_step(written[0] == {8'h00, depth} && written[1] == {8'h00, depth},
+                    "line X's write-back does not carry A's depth");
       end
-
-      // Steer the test point on the first line, or on a line of another entry
-      steer_prediction(present ? quad_rows[round][0] : 0, late);
-      send_depth(DEPTH_LESS, 1);
-      wait_idle();
-      u_l2.request_log.delete();
-      u_l2.keep_log = 1;
-
-      // Send both lines, then both again, one failing and one passing
-      u_link.announce($sformatf("spare: shared entry, %0s point, line 0x%07h %0s and line 0x%07h missing, back to back",
-                                late ? "late" : "early", lines[0], present ? "present" : "missing", lines[1]));
-      send_pair(quad_rows[round][0], depth);
-      send_pair(quad_rows[round][1], depth);
-      send_pair(quad_rows[round][0], depth + 24'd1);
-      send_pair(quad_rows[round][1], depth - 24'd1);
-      wait_idle();
-      u_l2.keep_log = 0;
-
-      // Check that the pair ran back to back and shared the entry
-      apart = int'(outcome_back(3).taken_cycle - outcome_back(4).taken_cycle);
-      requests = line_requests(lines[0], lines[1]);
-      $display("[%0.1f ns] spare: shared entry, pair taken %0d cycle apart, first at the %0s point, outcomes %b %b %b %b, requests %s",
-               $realtime, apart, outcome_back(4).late ? "late" : "early", outcome_back(4).pass,
-               outcome_back(3).pass, outcome_back(2).pass, outcome_back(1).pass, requests);
-      expect_step(apart == 1, "shared entry pair not taken in consecutive cycles");
-      expect_step(outcome_back(4).late == late, "shared entry pair's first half-quad at the other test point");
-      expect_step(requests.substr(0, expected.len() - 1) == expected,
-                  $sformatf("shared entry requests begin %s instead of %s", requests, expected));
       depth -= 24'h10;
     end
   endtask
@@ -1245,12 +1391,13 @@ module rop_slice_tb;
 
   task automatic test_spare();
     default_layout(DEPTH_LESS, 1, BLEND_ADD);
-    preset_depth(0, 0, 16, 120, '{24'h800000});
+    preset_depth(0, 0, 16, 4 * BYPASS_TILE_ROWS, '{24'h800000});
     send_config(layout);
 
     // Run the counterexamples of the pipeline and protocol models
     spare_bypass_distances();
-    spare_shared_entry_misses();
+    spare_shared_entry(0);
+    spare_shared_entry(1);
     spare_write_back_count(0, 24'h700000, 24'h600000);
     spare_write_back_count(1, 24'h580000, 24'h500000);
 

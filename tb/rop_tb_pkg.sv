@@ -27,8 +27,10 @@ package rop_tb_pkg;
   endfunction
 
   // Outcome as seen on the result port, with the cycle its half-quad was taken
+  // and the cycle it appeared in
   typedef struct {
     longint taken_cycle;
+    longint result_cycle;
     logic [1:0] pass;
     logic late;
   } outcome_t;
