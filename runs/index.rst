@@ -19,7 +19,7 @@ and every figure that involves the register files rests on their typical-only vi
      - DRC
      - cells
      - area (um2)
-   * - :doc:`001-first-synthesis`
+   * - `001-first-synthesis <001-first-synthesis.rst>`_
      - 8c43a47
      - synthesis
      -
@@ -30,7 +30,7 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 104,700 (LANES 2), 93,039 (LANES 1)
      - 19,416 (LANES 2), 17,824 (LANES 1)
-   * - :doc:`002-first-placement`
+   * - `002-first-placement <002-first-placement.rst>`_
      - ab27487
      - detailed placement
      - -250.6
@@ -41,7 +41,7 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 108,428
      - core 236.7 x 157.7
-   * - :doc:`003-placement`
+   * - `003-placement <003-placement.rst>`_
      - c98ba1c
      - detailed placement
      - +17.5
@@ -52,7 +52,7 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 95,259
      - core 226.8 x 151.2
-   * - :doc:`004-backend-first-pass`
+   * - `004-backend-first-pass <004-backend-first-pass.rst>`_
      - ab27487 (run 002 placement)
      - clock trees, global route stopped
      - -299.7
