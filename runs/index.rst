@@ -63,3 +63,14 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 137,000 after the tree
      - core 236.7 x 157.7
+   * - `006-global-route <006-global-route.rst>`_
+     - c98ba1c RTL
+     - global route, stopped in hold repair
+     -
+     -
+     -
+     - -125.6 (FF, global-route parasitics)
+     - none
+     -
+     - 123,595 after the tree
+     - core 226.8 x 151.2
