@@ -21,12 +21,13 @@ measured figure, with the run that made it.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +17.5 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
 | fabric clock | 800 MHz, asynchronous | WNS +297.6 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
 | setup and hold uncertainty | 30 ps core, 25 ps fabric, 8 ps hold | in the constraints of both modes | constraints/ |
+| hold | no negative slack at FF | -86.4 ps after the clock tree and hold repair, at register-file address pins (estimate) | runs/006 |
 | modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
 | port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
 | sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
 | depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point (`bench_max_depth_hit_cycles`); the late point uses the same 3-stage pipeline, and at the ports its outcome comes 17 cycles after the link transfer on a texture hit (`depth_hit_late_cycles`, 94 in the texture run, whose probe misses the texture cache) | `make test`, 069be95 |
 | outline | about 1.5:1, 52% starting utilization | core 226.8 x 151.2 um, 1.50:1, 52.7% | runs/003 |
-| signal and supply layers | signals M1 to M7, power M8 and M9 | set in the flow; not yet routed | flow/settings.tcl |
+| signal and supply layers | signals M1 to M7, power M8 and M9 | global route on M1 to M7 without overflow; not yet detail-routed | runs/006 |
 | static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
 | Vt mix | SLVT at most 32% of cells | 0% after placement | runs/003 |
 | withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
@@ -49,7 +50,7 @@ with `read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW
 | `make early` | `signoff run --early` on the placed database |
 | `make check-withdrawn check-floorplan` | the project's own placed-design checks |
 | `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 5 minutes) |
-| `make gds`, `make handoff`, `make check-backend` | scan stitching, clock trees, routing, fill, GDS, hand-off views and the back-end checks; written and tried, not yet run through on the current design (runs/004) |
+| `make gds`, `make handoff`, `make check-backend` | scan stitching, clock trees, routing, fill, GDS, hand-off views and the back-end checks; written and tried, run through global routing only (runs/004, runs/006) |
 
 `build/` is best a link to a folder under `/var/cache`. CI (`.ci/run`) runs `make test`,
 the flow through placement, the early sign-off and the project checks. A dry run of it
