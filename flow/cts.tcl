@@ -14,19 +14,22 @@ set_wire_rc -clock -layer M5
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
+    set pins {}
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
-        lappend macro_clocks $iterm [[$iterm getNet] getName]
+        lappend pins $iterm
+        set name [[$iterm getNet] getName]
         $iterm disconnect
     }
+    lappend macro_clocks $inst $pins $name
 }
-puts "cts: took [expr {[llength $macro_clocks] / 2}] macro clock pins off the tree"
+puts "cts: took the clock pins of [expr {[llength $macro_clocks] / 3}] register files off the tree"
 
 # Build both trees
 set clock_buffer BUFx12_ASAP7_75t_$primary_tag
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
 
-# Return the leaf nets below a clock net that clock flops, each with the place of its driver
+# Return the leaf nets below a clock net that clock flops, each with its driver
 proc leaf_nets {net} {
     set leaves {}
     set flops 0
@@ -47,34 +50,59 @@ proc leaf_nets {net} {
         }
     }
     if {$flops && $driver ne ""} {
-        lappend leaves [list $net [[$driver getBBox] xMin] [[$driver getBBox] yMin]]
+        lappend leaves [list $net $driver]
     }
     return $leaves
 }
 
-# Hang each macro clock pin on the nearest flop leaf of its old net's tree
+# Give each register file a clock buffer of its own beside its clock pins
+# The two pins load 50 fF, several times a leaf's flops. On a leaf they made it 100 ps late, so
+# the address inputs missed hold by that much. The buffer is fed from the net above the nearest
+# leaf, so the register file is clocked like the flops of that leaf.
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set dbu [$block getDbUnitsPerMicron]
 set leaves_by_net {}
-foreach {iterm name} $macro_clocks {
+foreach {inst pins name} $macro_clocks {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "cts: the clock net $name of [[$iterm getInst] getName] is gone"
+        error "cts: the clock net $name of [$inst getName] is gone"
     }
     if {![dict exists $leaves_by_net $name]} {
         dict set leaves_by_net $name [leaf_nets $net]
     }
-    set box [[$iterm getInst] getBBox]
-    set best $net
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set parent $net
     set nearest 1e30
     foreach leaf [dict get $leaves_by_net $name] {
-        lassign $leaf leaf_net x y
-        set distance [expr {abs($x - [$box xMin]) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+        lassign $leaf leaf_net driver
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
         if {$distance < $nearest} {
             set nearest $distance
-            set best $leaf_net
+            set parent [[$driver findITerm A] getNet]
         }
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+
+    # Place the buffer just outside the pin edge and let detailed placement legalize it
+    set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$label]
+    set output [odb::dbNet_create $block clknet_macro_$label]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    foreach iterm $pins {
+        $iterm connect $output
+    }
+    set gap [expr {2 * $dbu}]
+    set box [$inst getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] on [$buffer getName] from [$parent getName]"
 }
 
 # Time with the built tree

@@ -63,6 +63,17 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 137,000 after the tree
      - core 236.7 x 157.7
+   * - `005-register-file-hold <005-register-file-hold.rst>`_
+     - c98ba1c (run 003 placement)
+     - clock trees
+     - -98.3
+     - -0.3
+     -
+     - -54.4 (FF, after hold repair)
+     - not reached
+     -
+     -
+     -
    * - `006-global-route <006-global-route.rst>`_
      - c98ba1c RTL
      - global route, stopped in hold repair

@@ -21,7 +21,7 @@ measured figure, with the run that made it.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +17.5 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
 | fabric clock | 800 MHz, asynchronous | WNS +297.6 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
 | setup and hold uncertainty | 30 ps core, 25 ps fabric, 8 ps hold | in the constraints of both modes | constraints/ |
-| hold | no negative slack at FF | -86.4 ps after the clock tree and hold repair, at register-file address pins (estimate) | runs/006 |
+| hold | no negative slack at FF | -54.4 ps after the clock tree and hold repair, with a clock buffer of its own for each register file (was -86.4 ps); about 15,500 hold buffers (estimate) | runs/005, runs/006 |
 | modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
 | port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
 | sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
