@@ -1,13 +1,17 @@
 # Thunersee-ROP slice sign-off
 
-include = "signoff/rop_slice.limits.toml"
+include = ["signoff/rop_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# Build folder of the flow, which "-D build=FOLDER" can point at another run
+[vars]
+build = "build/rop_slice"
+
 [files]
-synth = "build/rop_slice/synth.v"
-odb = "build/rop_slice/final.odb"
-gds = "build/rop_slice/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
