@@ -100,9 +100,10 @@ Power grid
 ----------
 
 M1 and M2 rails follow the rows and reach M5 straps (0.12 um every 5.4 um). The M5 straps climb to
-M8 straps (1.0 um every 10.8 um), which cross M9 straps (1.6 um every 21.6 um). The M9 straps are
-the block's supply pins. Over each macro, M5 straps every 2.16 um cross its M4 supply pins and
-climb to M8. Signals are routed on M2 to M7.
+M8 straps (1.6 um every 21.6 um for each rail), which cross M9 straps (1.6 um every 10.8 um for
+each rail). The M9 straps are the block's supply pins. Over each macro, M5 straps every 2.16 um
+cross its M4 supply pins and climb to M8, and an extra M9 pair gives its column stacks from both
+rails. The pitches are derived in the specification (Power grid). Signals are routed on M2 to M7.
 
 Scan
 ----

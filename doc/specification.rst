@@ -488,10 +488,9 @@ alone would take most of the limit. The power density above rests on the planned
 core. The first placed core is about twice as large, which lowers the average
 density and leaves the SRAM columns as the worst case.
 
-The grid of the first placed run, which the flow document describes, differs from
-the table. It has M9 straps every 21.6 um and M8 straps 1.0 um wide every 10.8 um
-for each rail, with M5 straps over the macros, so the pad coverage and the estimate
-above do not yet apply to it.
+The flow draws the grid of the table (``flow/pdn.tcl``). Runs up to 006 were made
+with an earlier grid, M9 straps every 21.6 um and M8 straps 1.0 um wide every 10.8 um
+for each rail, so the pad coverage and the estimate above do not apply to them.
 
 Clocking
 --------
