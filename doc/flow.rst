@@ -169,12 +169,159 @@ check. No clock groups are set.
 Checks
 ------
 
-``make check-withdrawn`` fails if ``fakeregfile_128x64`` is named in the netlist or the placed
-database (it also reads a GDS). ``make check-floorplan`` holds the floorplan and placed databases
-to the targets above: utilization within 2 points of 52% at the floorplan, aspect within 0.05 of
-1.5, no cell inside a macro keep-out, pins on their interface's edge, every pin edge facing a
-channel and no back facing another back, columns of three macros at most, signal pins on M7 or
-below with supply straps on M8 and M9, and every flop but the reset synchronizers swapped for
-scan. Scan chains are not checked until they are stitched. ``make place`` itself stops on a
-constraint that matches nothing, an unconstrained endpoint, a macro outside the core, an illegal
-placement or an unconnected supply pin.
+The project's own checks cover what the sign-off command does not measure. Each one prints a line
+per item and ends with ``PASS`` or ``FAIL``. A missing file, a report line that it cannot read or
+a tool error ends it with a non-zero exit, so make stops. The two simulations also fail after a
+time-out. Each check takes less than a minute on one thread, except the clock arrival check (about
+5 minutes), the reset check on a netlist (2 minutes) and the scan shift (about 18 minutes on two
+threads, mostly the Verilator build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+   * - ``make check-withdrawn``
+     - ``scripts/check_withdrawn.tcl``
+     - synthesized netlist and placed database
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - floorplan and placed databases
+   * - ``make check-chains``
+     - ``scripts/check_floorplan.tcl``
+     - as above, with the chain report of the stitching stage
+   * - ``make check-cts-skew``
+     - ``scripts/check_clock_skew.tcl``
+     - clock-tree database, parasitics estimated from placement
+   * - ``make check-vt``
+     - ``scripts/check_vt_mix.tcl``
+     - routed database
+   * - ``make check-scan``
+     - ``scripts/check_scan_shift.py``
+     - final netlist and the chain report of the stitching stage
+   * - ``make check-reset-x``
+     - ``scripts/check_reset_x.sh``
+     - RTL of ``design.json``, or a netlist with ``check-reset-x-netlist``
+
+Withdrawn memory
+~~~~~~~~~~~~~~~~
+
+The check counts every instance of ``fakeregfile_128x64`` in each file that it is given: a
+Verilog netlist, a database or a GDS. On the synthesized netlist and the placed database it counts
+none::
+
+   withdrawn: build/rop_slice/synth.v names fakeregfile_128x64 0 times
+   withdrawn: build/rop_slice/detail_place.odb names fakeregfile_128x64 0 times
+   withdrawn: PASS
+
+It failed on a netlist copy in which one color macro was renamed to the withdrawn shape, on a
+database copy with one instance of it added, and on a GDS that references it::
+
+   withdrawn: build/checks/withdrawn_bad.v names fakeregfile_128x64 1 times
+   withdrawn: FAIL
+
+Floorplan and settings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check holds the floorplan and the placed database to the floorplan targets above. On the
+placed database it gives a utilization of 52.7% at the floorplan, an aspect of 1.500
+(226.800 x 151.200 um), no cell within 1.08 um of a macro, columns of three macros, all 1369 signal
+pins on their interface's edge and no flop without scan. Without a chain report, as in CI, the scan
+chains are reported as skipped.
+
+It failed on two copies of the placed database. In the first, one color macro was turned from R0
+to MY, so that its pins face east::
+
+   floorplan: u_color_cache.gen_bank\[0\].u_bank.u_macro faces the back of u_color_cache.gen_bank\[2\].u_bank.u_macro
+   floorplan: macro orientation            FAIL  1 macros with a pin edge or back wrongly placed
+
+In the second, ``frag_valid`` was moved from the north edge to the west edge::
+
+   floorplan: frag_valid on west, wanted north
+   floorplan: pin sides                    FAIL  1 of 1369 signal pins misplaced
+
+Port register clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check runs on the clock-tree database, before sign-off can judge the routed design. It finds
+the registers on the paths of every functional port and compares the clock arrival of each with
+its clock's mean arrival, at both corners. The limit is 5% of the period or
+30 ps, whichever is smaller. After the clock tree (``build/holdfix/cts.odb``, parasitics estimated
+from placement) the worst port register of ``core_clk`` lies 16.4 ps from the mean at the slow
+corner and that of ``fabric_clk`` 24.7 ps at the fast corner, over 483 and 1069 port registers.
+
+It failed on a copy in which the clock pin of ``u_frag_in.link_ready`` was fed through four
+``BUFx2`` cells::
+
+   clock_skew: core_clk   ss  483 port registers, worst +77.0 ps from the mean at u_frag_in.link_ready$_SDFFE_PP1P_/CLK, limit 30.0 ps  FAIL
+   clock_skew: core_clk   ff  483 port registers, worst +43.4 ps from the mean at u_frag_in.link_ready$_SDFFE_PP1P_/CLK, limit 30.0 ps  FAIL
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+The check counts the logic cells by flavour, with taps, fill and macros left out, and fails when
+SLVT cells pass 32%. After the clock tree 877 of 116202 cells are SLVT (0.8%). It failed on a copy
+in which 49168 cells were swapped to their SLVT twins::
+
+   vt_mix: SLVT share 43.1% against at most 32%
+   vt_mix: FAIL
+
+Scan shift
+~~~~~~~~~~
+
+The check first traces every chain in the netlist, from its scan input through ``SI`` and ``QN``
+to its scan output, passing buffers, and compares the order with the chain report of the
+stitching stage. It then shifts random data through all 20 chains in a Verilator simulation with
+the cell functions from Liberty, both clocks at the same rate and ``scan_en`` high, and measures
+the delay of each chain. Every stage inverts, because ``SDFH`` has only ``QN``. The trace is needed
+because two exchanged flops leave a chain's length and inversions unchanged, so the shift alone
+passes them.
+
+On a netlist written from the stitched database, with taps and fill removed as the routing stage
+does, all 22773 scan flops lie on the chains in the report's order, and every chain shifts with
+its length (1206 or 1207 flops on ``core_clk``, 866 or 867 on ``fabric_clk``) and no mismatch.
+
+It failed on two copies of that netlist. In the first, the ``SI`` of stage 100 of chain 5 was
+connected to its own flop's ``D`` net. Both parts of the check found it::
+
+   scan: chain 5 differs from the report at stage 100: netlist 0 scan loads, report u_tex_addr.input_hq[227]$_DFF_P_  FAIL
+   scan: chain  5 on core_clk    1207 flops, measured -1, 64 mismatches  FAIL
+   scan: FAIL, 1 chains broken in the shift simulation
+
+In the second, stages 200 and 600 of chain 3 were exchanged. The simulation passed chain 3 with
+its 1206 flops, and the trace failed it::
+
+   scan: chain 3 differs from the report at stage 200: netlist u_frag_in.queue_entry[8][115]$_DFFE_PP_, report u_frag_in.queue_entry[5][203]$_DFFE_PP_  FAIL
+   scan: FAIL, 1 chains differ from the report and 0 scan flops are on no chain in the netlist
+
+The chain report itself is checked with ``make check-chains``, which runs the floorplan check
+with the report: 16 chains on ``core_clk`` and 4 on ``fabric_clk``, chains of one clock within
+one flop of each other, every scan flop of the placed database on exactly one chain, only the 8
+reset synchronizers left out, and no chain ending on a synchronizer's first stage. The report of
+the stitched database passes, with chains of 866 to 1207 flops. It failed on a copy with one flop
+left out of chain 4, and on a copy in which a synchronizer's first stage was moved to the end of
+chain 12::
+
+   floorplan: chain membership             FAIL  1 flops not on exactly one chain, 8 left out against 8 reset synchronizers
+   floorplan: chain 12 ends on u_l2_port.u_response_fifo.u_write_sync.gen_bit\[1\].u_sync.capture$_SDFF_PP0_
+   floorplan: chain ends                   FAIL  1 chains end on a synchronizer's first stage
+
+Reset to known values
+~~~~~~~~~~~~~~~~~~~~~
+
+The check elaborates the RTL with Yosys, without optimization, and simulates it in Icarus with
+four-state values. It resets both domains, then each alone, and fails when a control output
+(``frag_ready``, ``frag_result_valid``, ``frag_result_pass``, ``frag_result_late``,
+``frag_result_flush_done``, ``fab_req_valid`` and ``fab_rsp_ready``) is unknown on
+any of the 40 core cycles after a reset, or when valid or ready is not low during a reset. You can
+point it at other RTL by giving ``DESIGN_JSON``. On the RTL no control output is unknown in any of
+the three phases.
+
+It failed on a copy of the RTL in which ``link_ready`` in ``frag_in`` lost its reset value::
+
+   reset_x: after both resets at 8.0 ns: frag_ready x result_valid 0 pass 00 late 0 flush_done 0 fab_req_valid 0 fab_rsp_ready 0
+   reset_x: after both resets, 1 of 40 cycles with an unknown control output FAIL
+
+With ``check-reset-x-netlist`` the check reads a netlist with cell functions from Liberty instead.
+On the netlist written from the stitched database no control output is unknown in any phase.

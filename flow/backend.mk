@@ -67,12 +67,16 @@ $(BUILD)/reports/final_summary_%.rpt: $(BUILD)/stamps/final_report_%
 # Back-end checks
 # ---------------------------------------------------------------------------
 
-.PHONY: check-scan check-reset-x check-reset-x-netlist check-vt check-clock-skew check-cts-skew check-withdrawn-gds check-backend bump-sources
+.PHONY: check-scan check-chains check-reset-x check-reset-x-netlist check-vt check-cts-skew check-withdrawn-gds check-backend bump-sources
 
 $(BUILD)/reports/scan_chains.rpt: $(BUILD)/scan_stitch.odb ;
 
 check-scan: $(BUILD)/final.v $(BUILD)/reports/scan_chains.rpt
 	$(PYTHON_EXE) scripts/check_scan_shift.py $(BUILD)/final.v $(BUILD)/reports/scan_chains.rpt $(BUILD)/scan_shift
+
+check-chains: $(BUILD)/floorplan.odb $(BUILD)/detail_place.odb $(BUILD)/reports/scan_chains.rpt
+	@FLOORPLAN_ODB=$(BUILD)/floorplan.odb PLACED_ODB=$(BUILD)/detail_place.odb SCAN_CHAINS=$(BUILD)/reports/scan_chains.rpt \
+		openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-reset-x:
 	scripts/check_reset_x.sh $(BUILD)/reset_x
@@ -86,14 +90,10 @@ check-vt: $(BUILD)/final.odb
 check-cts-skew: $(BUILD)/cts.odb
 	@CHECK_ODB=$< openroad -no_init -exit -threads $(THREADS) scripts/check_clock_skew.tcl
 
-check-clock-skew: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
-	@CHECK_ODB=$(BUILD)/final.odb SPEF_SS=$(HANDOFF)/$(DESIGN)_ss.spef SPEF_FF=$(HANDOFF)/$(DESIGN)_ff.spef \
-		openroad -no_init -exit -threads $(THREADS) scripts/check_clock_skew.tcl
+check-withdrawn-gds: $(BUILD)/final.v $(BUILD)/final.gds
+	@CHECK_FILES="$^" openroad -no_init -exit scripts/check_withdrawn.tcl
 
-check-withdrawn-gds: $(BUILD)/final.gds
-	@CHECK_FILES="$<" openroad -no_init -exit scripts/check_withdrawn.tcl
-
-check-backend: check-scan check-reset-x check-vt check-clock-skew check-withdrawn-gds
+check-backend: check-chains check-scan check-reset-x check-reset-x-netlist check-vt check-withdrawn-gds
 
 # Write the supply feed points under the assumed bump array for the sign-off configuration
 signoff/power_sources.toml: $(BUILD)/final.odb scripts/bump_sources.tcl

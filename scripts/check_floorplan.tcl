@@ -240,7 +240,85 @@ foreach line [lrange $plain 0 9] {
     puts "floorplan: not a scan flop: $line"
 }
 result "scan flops" [expr {![llength $plain]}] "[llength $plain] flops lack scan, reset synchronizers (DFFASRHQN) aside"
-puts "floorplan: scan chains                  SKIP  the chains are not stitched yet, so their count, length and clocks are not checked"
+
+# Check the scan chains against the report of the stitching stage
+# The placed database is not stitched yet, so the chains are checked only when a report is given.
+if {![info exists env(SCAN_CHAINS)]} {
+    puts "floorplan: scan chains                  SKIP  no chain report given, so the chains are not checked"
+} elseif {![file exists $env(SCAN_CHAINS)]} {
+    puts "floorplan: FAIL, $env(SCAN_CHAINS) is missing"
+    exit 1
+} else {
+    set chain_clocks {}
+    set lengths {}
+    set listed {}
+    set ends {}
+    set excluded {}
+    set unparsed 0
+    set handle [open $env(SCAN_CHAINS)]
+    foreach line [split [string trimright [read $handle] \n] \n] {
+        if {[regexp {^chain (\d+) (\w+) (\d+) scan_in\[\d+\] scan_out\[\d+\]$} $line -> index clock length]} {
+            dict lappend chain_clocks $clock $index
+            dict set lengths $index [list $length 0]
+        } elseif {[info exists index] && [regexp {^  (\S+)$} $line -> name]} {
+            dict incr listed $name
+            dict set lengths $index [list $length [expr {[lindex [dict get $lengths $index] 1] + 1}]]
+            dict set ends $index $name
+        } elseif {[regexp {^excluded (\S+) (\S+)$} $line -> name master]} {
+            dict set excluded $name $master
+        } else {
+            incr unparsed
+            puts "floorplan: unparsed line in the chain report: $line"
+        }
+    }
+    close $handle
+
+    # Count chains per clock, and compare each chain's length with its flops
+    set core_chains [expr {[dict exists $chain_clocks core_clk] ? [llength [dict get $chain_clocks core_clk]] : 0}]
+    set fabric_chains [expr {[dict exists $chain_clocks fabric_clk] ? [llength [dict get $chain_clocks fabric_clk]] : 0}]
+    set uneven {}
+    dict for {clock indices} $chain_clocks {
+        set sizes [lmap index $indices {lindex [dict get $lengths $index] 0}]
+        if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+            lappend uneven $clock
+        }
+    }
+    set miscounted [llength [dict filter $lengths script {index pair} {expr {[lindex $pair 0] != [lindex $pair 1]}}]]
+    set sizes [lmap pair [dict values $lengths] {lindex $pair 0}]
+    result "scan chains" [expr {!$unparsed && [dict size $chain_clocks] == 2 && $core_chains == 16 && $fabric_chains == 4 && !$miscounted && ![llength $uneven]}] \
+        [format "%d on core_clk and %d on fabric_clk, %s to %s flops, %d miscounted, %d clocks with uneven chains" $core_chains \
+            $fabric_chains [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes] $miscounted [llength $uneven]]
+
+    # Check that every scan flop is on one chain and only the reset synchronizers are left out
+    set unchained {}
+    set synchronizers {}
+    foreach inst [$placed getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[string match SDFH* $master]} {
+            if {![dict exists $listed $name] || [dict get $listed $name] != 1} {
+                lappend unchained $name
+            }
+            dict unset listed $name
+        } elseif {[string match DFFASRHQN* $master]} {
+            lappend synchronizers $name
+        }
+    }
+    foreach name [lrange [concat $unchained [dict keys $listed]] 0 9] {
+        puts "floorplan: $name is not a scan flop on exactly one chain"
+    }
+    set stray [expr {[llength $unchained] + [dict size $listed]}]
+    set left_out [expr {[lsort $synchronizers] eq [lsort [dict keys $excluded]]}]
+    result "chain membership" [expr {!$stray && $left_out}] \
+        "$stray flops not on exactly one chain, [dict size $excluded] left out against [llength $synchronizers] reset synchronizers"
+
+    # Check that no chain ends on a synchronizer's first stage
+    set capture_ends [dict keys [dict filter $ends value *u_sync.capture*]]
+    foreach index $capture_ends {
+        puts "floorplan: chain $index ends on [dict get $ends $index]"
+    }
+    result "chain ends" [expr {![llength $capture_ends]}] "[llength $capture_ends] chains end on a synchronizer's first stage"
+}
 
 if {$failures} {
     puts "floorplan: FAIL ($failures checks)"

@@ -26,8 +26,14 @@ fi
 
 # Simulate with the project's macro and clock gate models
 echo "reset_x: simulating with Icarus"
-iverilog -g2012 -o "$work/reset_x" -s reset_x_tb scripts/reset_x_tb.sv "${design[@]}" models/*.sv
-timeout 1800 vvp -n "$work/reset_x" | tee "$work/simulation.log"
+if ! iverilog -g2012 -o "$work/reset_x" -s reset_x_tb scripts/reset_x_tb.sv "${design[@]}" models/*.sv; then
+    echo "reset_x: FAIL, Icarus could not compile the design"
+    exit 1
+fi
+if ! timeout 1800 vvp -n "$work/reset_x" | tee "$work/simulation.log"; then
+    echo "reset_x: FAIL, the simulation stopped with an error or ran past 1800 s"
+    exit 1
+fi
 
 if ! grep -q "^reset_x: 0 checks failed" "$work/simulation.log"; then
     echo "reset_x: FAIL"

@@ -32,14 +32,83 @@ def run(step, command, seconds):
 
 
 # Read the chains that the stitching stage wrote
+# The database escapes brackets in instance names, and the netlist does not.
 chains = {}
+members = {}
 for line in open(chain_report):
-    found = re.match(r"chain (\d+) (\w+) (\d+) ", line)
+    found = re.match(r"chain (\d+) (\w+) (\d+) scan_in\[\d+\] (\S+)$", line)
     if found:
-        chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+        chain = int(found.group(1))
+        chains[chain] = (found.group(2), int(found.group(3)))
+        members[chain] = [found.group(4)]
+    elif line.startswith("  ") and chains:
+        members[chain].insert(-1, line.strip().replace("\\[", "[").replace("\\]", "]"))
+    elif line.strip() and not line.startswith("excluded "):
+        fail(f"unparsed line in the chain report: {line.strip()}")
 if sorted(chains) != list(range(20)):
     fail(f"the chain report lists chains {sorted(chains)}, not 0 to 19")
+for chain, (clock, length) in chains.items():
+    if len(members[chain]) != length + 1:
+        fail(f"the chain report gives chain {chain} {length} flops but lists {len(members[chain]) - 1}")
 longest = max(length for clock, length in chains.values())
+
+# Trace every chain in the netlist from its scan input through SI and QN
+# Buffers and assignments are passed through. The order must be the report's, because the test
+# patterns are generated from the report.
+print(f"scan: tracing the chains in {netlist}")
+text = open(netlist).read()
+name = r"(?:\\\S+\s|[\w\[\]'.]+)"
+loads = {}
+drives = {}
+scan_flops = set()
+for master, instance, pins in re.findall(rf"^\s*(\w+)\s+({name})\s*\((.*?)\);", text, re.M | re.S):
+    instance = instance.strip().lstrip("\\")
+    connections = {pin: net.strip().lstrip("\\") for pin, net in re.findall(rf"\.(\w+)\(\s*({name})\s*\)", pins)}
+    if master.startswith("SDFH"):
+        scan_flops.add(instance)
+        loads.setdefault(connections.get("SI"), []).append(instance)
+        drives[instance] = connections.get("QN")
+    elif re.match(r"(BUF|HB)\w*x", master):
+        loads.setdefault(connections.get("A"), []).append(connections.get("Y"))
+for target, source in re.findall(rf"^\s*assign\s+({name})\s*=\s*({name})\s*;", text, re.M):
+    loads.setdefault(source.strip().lstrip("\\"), []).append(target.strip().lstrip("\\"))
+print(f"scan: {len(scan_flops)} scan flops in the netlist, {sum(length for clock, length in chains.values())} in the report")
+
+
+def next_stage(net):
+    found = []
+    for load in loads.get(net, []):
+        if load in scan_flops or re.fullmatch(r"scan_out\[\d+\]", load):
+            found.append(load)
+        else:
+            found.extend(next_stage(load))
+    return found
+
+
+traced = set()
+wrong = 0
+for chain in range(20):
+    order = []
+    net = f"scan_in[{chain}]"
+    while True:
+        stages = next_stage(net)
+        if len(stages) != 1 or stages[0] in traced:
+            order.append(f"{len(stages)} scan loads")
+            break
+        order.append(stages[0])
+        if stages[0].startswith("scan_out["):
+            break
+        traced.add(stages[0])
+        net = drives[stages[0]]
+    if order != members[chain]:
+        wrong += 1
+        position = next(index for index, (seen, listed) in enumerate(zip(order + [""], members[chain] + [""])) if seen != listed)
+        print(f"scan: chain {chain} differs from the report at stage {position}: netlist "
+              f"{(order + ['its end'])[position]}, report {(members[chain] + ['its end'])[position]}  FAIL")
+untraced = len(scan_flops - traced)
+print(f"scan: {20 - wrong} of 20 chains traced as reported, {untraced} scan flops on no chain "
+      f"{'PASS' if not wrong and not untraced else 'FAIL'}")
+structure_failed = wrong or untraced
 cycles = longest + extra_cycles
 print(f"scan: {len(chains)} chains, longest {longest} flops, {cycles} shift cycles")
 
@@ -158,5 +227,7 @@ if len(results) != 20:
     fail(f"the simulation reported {len(results)} chains of 20")
 failed = sum(verdict == "FAIL" for *rest, verdict in results)
 if failed:
-    fail(f"{failed} chains broken")
+    fail(f"{failed} chains broken in the shift simulation")
+if structure_failed:
+    fail(f"{wrong} chains differ from the report and {untraced} scan flops are on no chain in the netlist")
 print("scan: PASS")
