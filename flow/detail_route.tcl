@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] timing.tcl]
 
 # Route and count the violations left
 set violations $build/reports/route_drc.rpt
-detailed_route -output_drc $violations -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+detailed_route -output_drc $violations \
     -droute_end_iter 64 -verbose 1
 set handle [open $violations]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]

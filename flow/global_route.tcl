@@ -14,7 +14,6 @@ set_global_routing_layer_adjustment M4-$signal_layer_max 0.20
 
 # Route and stop on overflow
 set congestion $build/reports/congestion.rpt
-pin_access
 global_route -congestion_report_file $congestion -congestion_iterations 100
 
 # Repair antennas by the technology rules
