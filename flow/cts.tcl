@@ -105,7 +105,169 @@ foreach {inst pins name} $macro_clocks {
     puts "cts: [$inst getName] on [$buffer getName] from [$parent getName]"
 }
 
-# Time with the built tree
+# Time the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Buffer the flops that a distant leaf clocks with a slow edge
+# A few leaves of small gated trees sit up to 60 um from some of their flops, whose clock slew
+# came to 87 ps at TT against the limit of 60 ps. Those flops get a buffer of their own beside
+# them.
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 60} {
+        dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set count 0
+dict for {net pins} $slow_pins {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+        set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
+    }
+    puts [format "cts: %d flops on %s get a buffer at %.1f %.1f" [llength $pins] $net $x $y]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
+    incr count
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Return the latest arrival of a rising clock at a pin at one corner, in ps
+proc late_arrival {pin corner} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) } [$path tag] -> found] && $found eq $corner
+            && ($latest eq "" || [$path arrival] > $latest)} {
+            set latest [$path arrival]
+        }
+    }
+    $paths finish
+    return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+
+# Return the clock gate nearest above a clock net, or else the clock port
+proc clock_root {net} {
+    global clock_roots
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} {
+        return $clock_roots($name)
+    }
+    set root ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set root [list gate $driver]
+        } else {
+            set root [clock_root [[$driver findITerm A] getNet]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set root [list port [$bterm getName]]
+    }
+    set clock_roots($name) $root
+    return $root
+}
+
+# Group the registers by the clock gate above them, or by their clock port
+set gate_ports {}
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [clock_root [[$inst findITerm CLK] getNet]] kind root
+    if {$kind eq "gate"} {
+        set group [$root getName]
+        dict set gate_ports $group [lindex [clock_root [[$root findITerm CLK] getNet]] 1]
+    } else {
+        set group $root
+    }
+    set arrival [late_arrival $pin ff]
+    if {$arrival ne ""} {
+        dict lappend arrivals $group $arrival
+    }
+}
+
+# Delay the gated trees that arrive early
+# The tree builder balances the gated trees against the free registers only on average, and
+# left single trees up to 22 ps early at FF. Each early tree gets buffers of about 18 ps at FF
+# at its gate's output, so that it arrives with the free registers of its clock.
+set stage_delay 18
+foreach {gate port} $gate_ports {
+    set free [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $arrivals $port]] [llength [dict get $arrivals $port]]]
+    set gated [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $arrivals $gate]] [llength [dict get $arrivals $gate]]]
+    set stages [expr {max(0, int(round(($free - $gated) / $stage_delay)))}]
+    puts [format "cts: %s at %.1f ps against %.1f ps on %s, %d buffers" $gate $gated $free $port $stages]
+    set icg [$block findInst $gate]
+    set label [regsub -all {[^A-Za-z0-9]+} $gate _]
+    lassign [$icg getLocation] x y
+    for {set count 0} {$count < $stages} {incr count} {
+        set net [[$icg findITerm GCLK] getNet]
+        insert_buffer -buffer_cell $clock_buffer -net [$net getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkbuf_gate_${label}_$count -net_name clknet_gate_${label}_$count
+    }
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Move each register file's buffer up the tree
+# A register file input holds for 50 ps, and the clock reached the register files up to 30 ps
+# after the flops that drive them at FF. Each buffer moves up one level at a time while that
+# brings its clock closer to 10 ps ahead of the mean of those flops.
+set macro_lead 10
+foreach {inst pins name} $macro_clocks {
+    set macro [get_cells [$inst getName]]
+    set data_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {rclk wclk}} {
+            lappend data_pins $pin
+        }
+    }
+    set sources {}
+    foreach register [get_fanin -to $data_pins -startpoints_only -flat -only_cells] {
+        if {![string match SDFH* [get_property $register ref_name]]} continue
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin lib_pin_name] eq "CLK" && [late_arrival $pin ff] ne ""} {
+                lappend sources [late_arrival $pin ff]
+            }
+        }
+    }
+    if {![llength $sources]} continue
+    set target [expr {[tcl::mathop::+ {*}$sources] / [llength $sources] - $macro_lead}]
+
+    set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set buffer [$block findInst clkbuf_macro_$label]
+    set feed [[$buffer findITerm A] getNet]
+    set arrival [late_arrival [get_pins [$inst getName]/rclk] ff]
+    set own_delay [expr {$arrival - [late_arrival [get_pins [[[$feed getFirstOutput] getInst] getName]/Y] ff]}]
+    set best $feed
+    set best_arrival $arrival
+    while {1} {
+        set upper [[[$feed getFirstOutput] getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} break
+        set driver [[$upper getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set feed [$upper getNet]
+        set estimate [expr {[late_arrival [get_pins [[$driver getInst] getName]/Y] ff] + $own_delay}]
+        if {abs($estimate - $target) >= abs($best_arrival - $target)} break
+        set best $feed
+        set best_arrival $estimate
+    }
+    puts [format "cts: %s clocked at %.1f ps, its registers at %.1f ps, fed from %s for %.1f ps" \
+        [$inst getName] $arrival [expr {$target + $macro_lead}] [$best getName] $best_arrival]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+}
+
+# Read the constraints again
 # The port budgets count from the mean arrival at the registers, so the constraints are read
 # again now that the tree gives each register its latency.
 set ::clock_tree_built 1
@@ -125,9 +287,17 @@ foreach clock {core_clk fabric_clk} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Free the HB delay cells for hold repair
+# The dont-use pattern *xp* bars them along with the weak logic cells, yet they give the most
+# delay for their area.
+unset_dont_use [get_lib_cells */HB*xp67_*]
+
+# Repair setup against the built tree
+# A clock gate takes its clock about 190 ps before the registers behind it, so an enable path
+# that starts at those registers loses that much once the tree is built.
+repair_timing -setup -setup_margin 0 -repair_tns 50
+
 # Repair hold with a margin for the top level
-# Setup is left to the RTL for now. Its repair ran for over 25 minutes without a result, because
-# the deepest paths fail by more than sizing and buffering can recover.
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 
@@ -139,8 +309,12 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $env(SDC)
 
-# Drop the shift budget of the scan outputs, which the functional constraints leave unset
-unset_output_delay [get_ports {scan_out[*]}]
+# Cut the scan ports for the last report
+# The functional constraints give the scan ports no budget, but OpenSTA can neither remove nor
+# replace a port delay that has a reference pin. The shift budgets of 3000 ps would otherwise
+# stay in this session against the 1000 ps period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 detailed_placement
 check_placement -verbose

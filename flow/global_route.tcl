@@ -23,6 +23,8 @@ check_antennas
 # Repair with routed parasitics
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 50
+unset_dont_use [get_lib_cells */HB*xp67_*]
 repair_timing -hold -hold_margin 10
 
 # Legalize and reroute what the repair changed
