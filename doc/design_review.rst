@@ -6,7 +6,8 @@ independent parts: ordinary operation, limits with errors and mode changes, and
 budgets. Each finding below has a failing case that the reviewers worked through
 step by step. Its fix is part of the specification, and the last column names the
 testbench run (``+test=NAME``), model or run record that covers it. The later change
-of ``frag_in`` to three cycles was reviewed in the same way and is the last row.
+of ``frag_in`` to three cycles was reviewed in the same way. A second review of the
+plan found the five cases of the second table.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,80 @@ the compare 1, 2 and 3 cycles apart at both test points (queued behind a half-qu
 that waits for its fill), back-to-back misses on one depth entry, a miss on an entry
 whose pin is still pending, and a write-back finished after a core reset followed by a
 fabric reset before the next write-back is accepted.
+
+Second review
+-------------
+
+Each case below was worked through on the plan. Where the built design already
+avoids it, the fix column says how, and the covering test still runs the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A minified texture puts the lines of two fragments of one half-quad (u = 1 and
+       u = 33 at the same v) on one direct-mapped entry. With kept lines cleared by
+       fills, each fill evicts the other lane's line and the slice never finishes.
+     - serious
+     - already avoided by the built design: a step is looked up only when the step
+       ahead reads its texels and keeps nothing across fills of its own entry, so the
+       two fragments are filled and read in turn (one lane); with two lanes a clashing
+       line splits the step
+     - shared-entry phases of ``test=texture`` (one half-quad, consecutive half-quads,
+       and both with L2 stalls)
+   * - S2
+     - With a depth pitch of 16 tiles, tile (0, 1) is line 16 and dirty at entry
+       (0, 1). A packet sets the pitch to 8 tiles, so tile (0, 2) is also line 16, at
+       entry (0, 2). It misses, reads the stale line from the L2, and the old dirty copy
+       later overwrites the new data. A flush that only cleans leaves a copy to hit when
+       the first pitch returns. Color is the same.
+     - serious
+     - a flush, and any packet that changes a depth or color base or pitch, writes back
+       every dirty depth and color line and invalidates every line before a later
+       half-quad is checked, and the color cache first waits for its outstanding fills
+     - base and pitch phases of ``test=config`` (no flush, a flush ahead, a flush in the
+       packet, both copies evicted, a return to the first layout)
+   * - S3
+     - ``fabric_rst_n`` falls alone just before a ``core_clk`` edge. The core FIFO end
+       was reset by a synchronizer that asserts at once, behind one register, so a single
+       flop of the running core resolved the asynchronous edge and steered fill pops and
+       pointer clears in the same cycle. A mixed result can retire a read without handing
+       its last beat to the cache, which then waits for a fill that is never sent again.
+       The fabric side had the same single flop for a core reset, and a core reset could
+       rewrite a replay row at its first edge while the fabric side still read it.
+     - serious
+     - each domain sees each pin through a two-stage synchronizer of its own clock, as
+       deep as its pointer synchronizers, and holds its FIFO end in reset while it sees
+       either pin; the core reset closes the replay-row clock gates at once; minimum
+       pulse kept at 3.75 ns
+     - message model (``make model``) with each end seeing a reset in its own step,
+       reset phases of ``test=core_reset`` and ``test=fabric_reset`` at points across
+       the other clock's cycle, sign-off ``crossings``
+   * - S4
+     - Half-quads at x = 0, 32 and 0 share a depth index. H1 misses on the index that
+       H0 pins and waits; H2 checks as it joins the queue, hits H0's line and adds a
+       pin, so H1 waits for H2 and H2 waits behind H1.
+     - serious
+     - already avoided by the built design: one half-quad is under the lookahead check
+       at a time, and a miss on a pinned index repeats the check, so no younger
+       half-quad checks tags or takes a pin while it waits
+     - pinned-entry phases of ``test=spare`` (depth and color, with a held fill, a late
+       drain and no stall), depth pipeline model
+   * - S5
+     - A write held whole in ``fabric_if`` survives a core reset. If the L2 takes it
+       after the core has issued a new write-back W, the count step reports W as
+       accepted, flush done comes while W is still in the crossing, and a fabric reset
+       then loses W.
+     - serious
+     - already avoided by the built design, as the message model found before the RTL:
+       ``fabric_if`` marks a write that it holds when it sees a core reset and never
+       counts it, and either reset clears the accepted count on both ends before either
+       end leaves reset
+     - message model, held-write phases of ``test=core_reset`` and
+       ``test=fabric_reset``, count phases of ``test=spare``

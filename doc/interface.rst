@@ -276,7 +276,8 @@ Groups whose enable is 0 keep their values.
      - bit *t* loads texture descriptor *t*
    * - 247
      - flush
-     - write every dirty depth and color line back to the L2
+     - write every dirty depth and color line back to the L2, then invalidate every
+       depth and color line
    * - 246
      - texture_invalidate
      - invalidate every texture line
@@ -317,9 +318,17 @@ mode replace, all bases zero.
 A configuration packet is taken like any beat, but it waits at entry until every
 older half-quad has left blend, and only then applies, so no setting ever changes
 under a half-quad in flight. Beats behind it wait too. A flush then writes every
-dirty depth and color line to the L2 and pulses ``frag_result_flush_done`` once the
-L2 has accepted the last beat of the last write-back. After a flush the lines stay
-valid and clean. A texture invalidate applies once no texture fill is outstanding.
+dirty depth and color line to the L2, invalidates every depth and color line, and
+pulses ``frag_result_flush_done`` once the L2 has accepted the last beat of the last
+write-back. A packet whose set_depth or set_color loads a depth_base,
+depth_pitch_log2, color_base or color_pitch_log2 that differs from the value held
+does the same to both caches, without the done pulse. In both cases no later
+half-quad is tested until every line is invalid, and every write-back is issued
+ahead of any later read, so the next access to a depth or color line reads it from
+the L2 and sees what another agent wrote there after a flush. A packet that loads a
+base and a pitch equal to those held, for example to change only the depth
+function, leaves the caches alone. A flush or a base or pitch change sends
+write-backs and no reads. A texture invalidate applies once no texture fill is outstanding.
 When one packet carries both, settings apply first, then the invalidate, then the
 flush.
 
@@ -475,24 +484,33 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer in their
-own domain. Each must stay low for at least 3.75 ns. While a reset is asserted, and
-at the first edge of its clock after the reset is asserted, no port of that domain
+own domain. Each must stay low for at least 3.75 ns. While a reset is asserted, and at
+the first edge of its clock after the reset is asserted, no port of that domain
 accepts or offers a transfer: ``frag_ready`` and ``frag_result_valid`` are low while
 the core side is in reset, and ``fab_req_valid`` and ``fab_rsp_ready`` are low while
-the fabric side is in reset. Each end of the clock-domain crossing is reset by either
-pin.
+the fabric side is in reset. Each end of the clock-domain crossing sees either pin at
+the second or third rising edge of its own clock after the pin falls (the third only
+when a synchronizer resolves late, never in RTL simulation), and stops taking and
+offering entries from that edge.
 
-A core reset alone discards every cache line, dirty ones too, every queued request
-and every half-quad in flight, and restores the settings to their reset values. The
-fabric side finishes a write-back whose two beats it already holds, and then drops
-the responses to reads that were issued before the reset. The L2 sees no partial
-write.
+A core reset alone discards every cache line, dirty ones too, every half-quad in
+flight and every request that the fabric side has not taken, and restores the settings
+to their reset values. The fabric side holds up to two request beats, and until it
+sees the reset it takes queued beats as before, one an edge at most. Requests queued
+before the reset can therefore still reach the L2 after ``core_rst_n`` falls: besides
+the beat offered when the pin falls, up to three more reads (two in RTL simulation)
+and up to two writes in all. The fabric side finishes a write-back whose two beats it
+holds when it sees the reset and drops a first beat that it holds alone. It then drops
+the responses to every read that it took before it saw the reset. The L2 sees no
+partial write. A write-back finished after a core reset is never reported to the core
+as accepted.
 
 A fabric reset alone must be asserted together with the L2's own end of the port,
-which then drops unanswered reads and partly received writes. The caches keep their
-contents and the half-quads in flight wait. After the reset ends the slice reissues,
-in their first order, every write-back whose acceptance by the L2 has not been
-reported back to the core side, and every read that has no complete response. A
+which then drops unanswered reads and partly received writes. Until the core side sees
+the reset, it takes response beats already in the crossing as before. The caches keep
+their contents and the half-quads in flight wait. After the reset ends the slice
+reissues, in their first order, every write-back whose acceptance by the L2 has not
+been reported back to the core side, and every read that has no complete response. A
 write-back that the L2 accepted shortly before the reset can therefore be written a
 second time with the same data, still ahead of any later request for that line.
 
@@ -513,8 +531,17 @@ Ordering where requests meet
      - applies after they left blend, before any later half-quad
    * - a flush behind half-quads
      - writes back their depth and color, done pulse after the L2 accepted the last beat
+   * - a configuration packet that changes a depth or color base or pitch
+     - dirty depth and color lines written back and every depth and color line
+       invalidated before any later half-quad is tested, no done pulse
+   * - a half-quad after a flush or a base or pitch change
+     - misses on every depth and color line and reads it from the L2, behind the
+       write-backs
    * - two misses on lines that share a cache entry
      - the later waits until the earlier line's half-quads have written it
+   * - two fragments of one half-quad whose texture lines share a cache entry
+     - looked up and read in turn, each line filled again when needed, results
+       unchanged
    * - a write-back and a later read of the same line
      - the write-back is issued first
    * - texture invalidate while a texture fill is outstanding

@@ -21,10 +21,10 @@ missing tool makes the script exit with 1. It was seen to fail on a model that
 rumur rejects, on a failed property and a deadlock in broken copies of the models,
 on a time-out and without ``rumur``. A compile error was not tried.
 
-The figures below come from one run of ``model/run.sh`` on this machine, after the
-depth model was changed to the two-cycle check. The times are those of the
-verifiers. Generating and compiling adds about 25 s a model, and the whole run took
-5 min 15 s.
+The figures below come from runs of ``model/run.sh`` on this machine, the depth
+model after it was changed to the two-cycle check and the message model after each
+FIFO end was given a reset step of its own. The times are those of the verifiers.
+Generating and compiling adds about 25 s a model.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ verifiers. Generating and compiling adds about 25 s a model, and the whole run t
      - time
      - result
    * - ``l2_protocol``
-     - 2,046,838
-     - 11,701,756
-     - 76 s
+     - 3,780,513
+     - 20,871,695
+     - 145 s
      - No error found
    * - ``depth_pipeline``
      - 5,329,497
@@ -77,9 +77,15 @@ in its state stops the check with an error.
    * - resets
      - up to 2 assertions of either pin in one run, at any point, overlapping or not
 
-Each reset pin asserts every end it resets at once and is released on each end on
-its own. The minimum pulse of 3.75 ns is what makes the assertion reach both ends
-of a FIFO together, so the model asserts them in one step.
+A reset pin resets its own domain's logic at once. Each FIFO end then sees the reset
+in a step of its own, in either order, and stops its pushes and pops there. Until an
+end has seen the reset its domain works on as before, so the fabric side can still
+take beats, complete writes and answer reads after a core reset, and the core can
+still take fills and acceptance reports after a fabric reset. The end that reads a
+FIFO sees it emptied when it sees the reset, and both FIFOs are empty once both ends
+have. No end and no logic leaves reset before both ends have seen the pin, which is
+what the minimum pulse ensures. The model releases a pin only after both ends have
+seen it, because until then only the rules that leave reset read it.
 
 The model checks the following:
 
@@ -95,6 +101,11 @@ The model checks the following:
   accepted write-backs never passes a write-back the core did not issue,
 - no deadlock, and from every state a state with no traffic and no reset is
   reachable (a rumur liveness property).
+
+The second item and the count item hold from the point where both ends have seen a
+core reset, because until then the fabric side can still finish writes that the core
+has already forgotten. The model counts such a write when it lands before the fabric
+side sees the reset, and both ends clear the count before either leaves reset.
 
 After a core reset the newest value of a line is what the L2 will hold once the
 write in ``fabric_if``'s buffer has landed, because the core discards its own
@@ -121,6 +132,12 @@ These are not stated elsewhere and the RTL must follow them.
   second time with the same data after a fabric reset. The model shows this is
   harmless: the list keeps its order, so the repeated write stays ahead of every
   later read and write-back of that line.
+- A write that the fabric side completes after a core reset but before it sees the
+  reset is counted. Both ends clear the count before either leaves reset, so the core
+  never takes that step for a write-back of its own.
+- The core's copy of the count keeps the steps it has not yet seen until the core end
+  sees a fabric reset, so it may still retire write-backs that the L2 took before the
+  reset.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,6 +170,12 @@ decision above. Testbench case:
    write-back by a miss on line B.
 5. Assert ``fabric_rst_n`` before the L2 has taken that write-back.
 6. After both resets, read line A. The L2 must return the new depth.
+
+**Both ends must see a reset before either leaves it.** In a copy where the core end
+and the core logic may leave a core reset before the fabric end has seen it, the
+core issues two reads into the request FIFO, the fabric end then sees the reset and
+empties the FIFO, and the core waits for both responses forever. The model stopped
+with a deadlock after 3,363 states. The minimum pulse rules this out.
 
 Depth pipeline model
 --------------------

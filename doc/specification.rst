@@ -35,7 +35,9 @@ sizing parameter               ``LANES``, the number of texture, filter and blen
 =============================  ==================================================================
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and released
-through a reset synchronizer on its own clock.
+through a reset synchronizer on its own clock. Each domain also sees both reset pins
+through two-stage synchronizers of its own clock, which the section on the L2 port and
+resets describes.
 
 Every register except those of the reset synchronizers has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. Datapath registers
@@ -229,8 +231,15 @@ The separable form gives exactly the four-weight sum of the interface document.
 Each tag lookup port holds its entry in one-hot registers, so that no index bit
 fans out to the whole tag array. A miss is stored and requested one cycle later,
 and up to 4 fills can be outstanding. Texture has no lookahead, so a texture miss
-stalls the texture path until its fill arrives. Lines that the previous step
-checked are kept until a fill writes their entry. With two lanes the same word is
+stalls the texture path until its fill arrives. A step does not look up the
+lines that the step before it checked, and reads them as they are. This is safe
+because a step is looked up only in the cycle in which the step ahead of it reads
+its texels, every line of the earlier step is present then, and the only fills
+that can land before the later step reads are its own, which go to other entries
+of its footprint. With one lane the two fragments of a half-quad are separate
+steps. When their lines share an entry (a minified texture, with u = 1 and u = 33
+at the same v), the second fragment's lookup misses after the first has read its
+texels, and each fragment then costs one fill round trip. With two lanes the same word is
 broadcast to both lanes, and different words in one bank cost the second lane a
 cycle.
 
@@ -249,11 +258,27 @@ Configuration, flush and invalidate
 
 ``frag_in`` counts the half-quads in flight, which ``drop_retire`` and
 ``blend_retire`` count down. A configuration packet applies only when that count is
-0 and the check slots and queue are empty. On a flush, the depth and color caches
-write back every dirty line, which stays valid, and each holds a busy flag until its
-last write-back request has reached ``l2_port``. ``frag_result_flush_done`` pulses
-once both flags are low and ``l2_port`` has no write-back left that the L2 has not
-accepted. A texture invalidate waits until no texture fill is outstanding.
+0 and the check slots and queue are empty. A flush, and a packet that changes a
+depth or color base or pitch, start the same sequence in both caches. Each cache
+writes back every dirty line, then clears the valid bit of every line, and holds a
+busy flag until its last write-back request has reached ``l2_port`` and its lines
+are invalid. No half-quad is checked while either flag is high. The color cache also
+waits until no color fill is outstanding, because a half-quad removed at the early
+point leaves its color fill behind, and a line made invalid under its fill could be
+given a new tag that would then take the old fill. Every depth fill has landed by
+then, because each half-quad waits for its depth line before it leaves the slice,
+and an RTL assertion checks this. For a flush, ``frag_result_flush_done`` then
+pulses once ``l2_port`` has no write-back left that the L2 has not accepted. A base
+or pitch change needs no such wait, because its write-backs are already ahead of
+every later read on the in-order request channel.
+
+The invalidation is needed because the caches index a line by its tile coordinates
+and tag it by its line address. A new base or pitch maps a line to other tile
+coordinates, so without it one memory line could be held at two entries, one of
+them dirty and stale. Both caches are flushed on a change to either buffer, because
+one start signal serves both. The depth scan takes one cycle per entry (64 cycles)
+plus about 6 cycles for each dirty line. The sustained workload loads its layout
+before the measured window, so the throughput figure does not change. A texture invalidate waits until no texture fill is outstanding.
 
 Caches and memories
 -------------------
@@ -314,39 +339,87 @@ pointer. ``fabric_if`` offers a write only when both beats are in its own two-be
 buffer. A fill takes about 14 core cycles plus 1.25 times the L2 latency in fabric
 cycles, so about 28 core cycles with the L2 of the sustained workload.
 
-================  ==============  ================  ========================================
-synchronizer      clock           input             resets
-================  ==============  ================  ========================================
-core              ``core_clk``    ``core_rst_n``    every core-side unit
-fabric            ``fabric_clk``  ``fabric_rst_n``  ``fabric_if`` and its count of
-                                                    outstanding reads
-core FIFO ends    ``core_clk``    both pins         the core ends of both crossing FIFOs
-fabric FIFO ends  ``fabric_clk``  both pins         the fabric ends of both crossing FIFOs
-================  ==============  ================  ========================================
+===================  ==============  ================  =======================================
+synchronizer         clock           input             resets
+===================  ==============  ================  =======================================
+core                 ``core_clk``    ``core_rst_n``    every core-side unit
+fabric               ``fabric_clk``  ``fabric_rst_n``  ``fabric_if`` and its count of
+                                                       outstanding reads
+core, one per pin    ``core_clk``    each pin          the core ends of both crossing FIFOs
+fabric, one per pin  ``fabric_clk``  each pin          the fabric ends of both crossing
+                                                       FIFOs, and ``fabric_if``'s handling of
+                                                       a core reset
+===================  ==============  ================  =======================================
 
-Each reset pin must stay low for at least 3.75 ns, three cycles of the slower
-clock, and either pin empties both ends of both FIFOs together. The FIFO-end resets
-are registered once more inside ``l2_port`` before they fan out. Every valid and
-ready output is gated by its domain's synchronized reset after the port register,
-so no port takes or offers a transfer while the logic behind it is in reset, not
-even at the first edge.
+The core and fabric synchronizers assert at once and release after two edges of their
+clock. Their flops are the only ones with an asynchronous set, and they stay off the
+scan chains. The four pin synchronizers are plain two-stage synchronizers
+(``sync_bit``), so they take the assertion as well as the release at an edge of their
+own clock. A FIFO end, with its Gray pointers, its pointer synchronizers and its copy
+of the accepted count, is held in reset while its domain sees either pin, and it
+stops taking and offering entries from the same edge. A pointer therefore changes
+only at its own clock, and no flop of a domain that keeps running sees the other
+domain's reset before a synchronizer of its own clock has resolved it.
 
-A core reset alone clears every cache line, dirty ones too, the outstanding list,
-the replay buffer, the pipeline and the settings. ``fabric_if`` drops a first write
-beat that it holds alone. It finishes a write whose two beats it holds, without
-counting it as accepted, because the message model showed that counting it lets
-the core retire its next write-back before the L2 has it. It then drops the next N
-responses, where N is its 5-bit count of outstanding reads.
+A domain that keeps running sees the other pin through a synchronizer as deep as its
+pointer synchronizers. At the first edge of the resetting domain after its pin falls,
+that domain's FIFO end can only finish a push or a pop that was decided before, or
+leave out a step of the accepted count. Its own pin synchronizer puts the end into
+reset at its second edge after the pin falls at the earliest, so every other change
+that the running domain can read comes at least one cycle after the pin. It reaches
+the running domain's pointer synchronizers no earlier than the pin reaches its pin
+synchronizer, and the running domain has stopped by then. The core reset closes the
+clock gates of the replay rows at once, without waiting for an edge. Its first edge
+can leave the write-back logic in a mixed state, and the fabric side may still read
+an issued row until it sees the reset.
+
+Each reset pin must stay low for at least 3.75 ns, three cycles of the slower clock.
+An end that leaves reset samples the other end's pointers two cycles of its own
+clock after the pin rises at the earliest, and the other end has cleared them at
+most three cycles of its clock after the pin fell. The pulse must therefore be longer
+than 3 x 1.25 - 2 x 1.0 = 1.75 ns for the core end, 3 x 1.0 - 2 x 1.25 = 0.5 ns for
+the fabric end, and one cycle of each clock so that both pin synchronizers see it,
+each plus the synchronizers' resolution time. The minimum of 3.75 ns meets all three
+for any ratio of the two clocks and leaves 2 ns at the functional clocks. Every valid
+and ready output is gated by its domain's synchronized reset after the port register,
+so no port takes or offers a transfer while the logic behind it is in reset, not even
+at the first edge.
+
+A core reset alone clears every cache line, dirty ones too, the outstanding list, the
+replay buffer, the pipeline and the settings. The fabric side sees it at the second
+or third rising edge of ``fabric_clk`` after ``core_rst_n`` falls. Until then it takes
+request beats from the crossing as before, one an edge at most. From that edge on,
+``fabric_if`` drops a first write beat that it holds alone. It finishes a write whose
+two beats it holds, without counting it as accepted, because the message model showed
+that counting it lets the core retire its next write-back before the L2 has it. It
+then drops the next N responses, where N is its 5-bit count of outstanding reads,
+which includes every read that it took before it saw the reset.
 
 A fabric reset alone is asserted together with the L2's end of the port, which then
-drops unanswered reads and partly received writes. The fabric side's buffers and
-counts clear, and the caches keep their contents. Once the core FIFO ends leave
-reset, both issue pointers of ``l2_port`` return to the oldest entry, and it sends
-again, in their first order, every write-back not yet reported accepted and every
-read without a complete response. A cache finishes a fill only on the beat marked
-last, because the first beat can arrive again after the reset. A write-back that
-the L2 accepted just before the reset can be written twice with the same data,
-which is harmless because the copy is still ahead of any later read of that line.
+drops unanswered reads and partly received writes. The core side sees it at the second
+or third rising edge of ``core_clk`` after ``fabric_rst_n`` falls, and until then takes
+response beats and acceptance reports as before. The fabric side's buffers and counts
+clear, and the caches keep their contents. Once the core FIFO ends leave reset, both
+issue pointers of ``l2_port`` return to the oldest entry, and it sends again, in their
+first order, every write-back not yet reported accepted and every read without a
+complete response. A cache finishes a fill only on the beat marked last, because the
+first beat can arrive again after the reset. A write-back that the L2 accepted just
+before the reset can be written twice with the same data, which is harmless because
+the copy is still ahead of any later read of that line.
+
+The fabric side counts a write-back as accepted one cycle after the L2 takes its last
+beat, unless ``fabric_if`` finished it after a core reset or the fabric reset has been
+asserted by then. The edge at which ``fabric_rst_n`` falls can see the gated
+``fab_req_valid`` either way, so the L2 may have dropped that beat. Leaving it
+uncounted sends the write again after the reset, which is harmless, where counting a
+dropped write would lose it. The count crosses to the core as a 3-bit Gray count. Each end clears its copy while it is in reset: the fabric end its
+Gray counter, the core end its synchronizer and its count of retired write-backs.
+From the first edge at which the fabric end is in reset, no write-back is counted
+until the core has issued a new one after both ends left reset, because the only write
+that can finish in between is one that ``fabric_if`` finished after a core reset. Both
+copies therefore start from zero together after either reset. A count step that the
+core sees before its own end enters reset belongs to a write-back that the L2 has
+taken, so retiring it then is correct.
 The pass-through stages have no reset.
 
 The request protocol with both resets, and the depth pipeline's reads and writes
@@ -371,26 +444,27 @@ listed with the netlist. Stitching comes with the next milestone, and until then
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze, the next milestone, from the synthesized cell
-area and the macro area at 52% utilization, as a rectangle of 1.5:1 with its long
-side east-west. The first placed run (run 002, two lanes) replaced the plan's
-estimate.
+The RTL is frozen. Its synthesis gives 94,556 cells, 13,387.5 um2 of standard
+cells and 4,681.6 um2 of register files, and the outline is fixed from it at 52%
+utilization as a rectangle of 1.5:1 with its long side east-west. The core is
+rounded to 0.432 um in width, which holds whole sites and M5 tracks, and to 2.16 um
+in height, which holds whole rows and M4 and M6 tracks. Later RTL changes need a
+reason from a report, a review or a failing test, and leave the outline as it is.
 
-===================  ==========  ================  ============================================
-quantity             planned     first placed run  derivation
-===================  ==========  ================  ============================================
-macro area           4,682 um2   4,682 um2         20 x 8.36 x 28 um
-cell area            5,200 um2   14,734 um2        planned 43,000 cells at about 0.12 um2,
-                                                   then the two-lane synthesis of run 001
-core area            18,900 um2  37,340 um2        (cell area + macro area) / 0.52
-core                 168 x 112   236.7 x 157.7     height sqrt(core area / 1.5) rounded to
-                     um          um                2.16 um, width 1.5 times that rounded to
-                                                   0.432 um
-utilization, aspect              52.3%, 1.50       reported after placement
-===================  ==========  ================  ============================================
-
-The same derivation from the one-lane area of run 001 (17,824 um2) gives
-226.8 x 151.2 um. No run has placed that outline yet.
+===================  ==========  ==================  ==========================================
+quantity             planned     frozen              derivation
+===================  ==========  ==================  ==========================================
+macro area           4,682 um2   4,681.6 um2         20 x 8.36 x 28 um
+cell area            5,200 um2   13,387.5 um2        planned 43,000 cells at about 0.12 um2,
+                                                     then the frozen one-lane synthesis
+core area            18,900 um2  34,292.2 um2        (cell area + macro area) / 0.52, rounded
+core                 168 x 112   226.8 x 151.2 um    height sqrt(core area / 1.5) rounded to
+                     um                              2.16 um, width 1.5 times that rounded to
+                                                     0.432 um
+die                              231.12 x 155.52 um  core and a 2.16 um margin on each side,
+                                                     35,943.8 um2
+utilization, aspect              52.7%, 1.50         at the floorplan, taps left out
+===================  ==========  ==================  ==========================================
 
 No column holds more than three macros (84 um), which leaves full row regions above
 and below every column. The macros stand in four facing groups. In each group the

@@ -102,10 +102,13 @@ var
   fabric_logic_reset: boolean;
   core_end_reset: boolean;
   fabric_end_reset: boolean;
+  core_end_pending: boolean;
+  fabric_end_pending: boolean;
   resets_left: 0..RESET_EVENTS;
 
   -- reference
   latest: array [Line] of Value;
+  core_forgot: boolean;
 
 -- Helpers
 
@@ -242,10 +245,14 @@ end;
 
 -- Reset effects
 
-procedure ClearFifos();
+procedure ClearRequestFifo();
 begin
   request_count := 0;
   undefine request_fifo;
+end;
+
+procedure ClearResponseFifo();
+begin
   response_count := 0;
   undefine response_fifo;
 end;
@@ -280,9 +287,9 @@ begin
   credit := 0;
 end;
 
--- The fabric end keeps a whole request in its port stage and finishes it
--- without counting it, because the core no longer has a list entry for it.
--- Responses to every read it passed to the L2 are dropped.
+-- Once the fabric side sees a core reset, it keeps a whole request in its port
+-- stage and finishes it without counting it, because the core no longer has a
+-- list entry for it. Responses to every read it passed to the L2 are dropped.
 procedure ResetFabricEndForCore();
 begin
   if stage.kind = WriteHalf then
@@ -299,7 +306,6 @@ begin
   ClearStage();
   reads_outstanding := 0;
   drop_count := 0;
-  accepted_pending := 0;
 end;
 
 procedure ResetL2End();
@@ -343,6 +349,9 @@ begin
   fabric_logic_reset := false;
   core_end_reset := false;
   fabric_end_reset := false;
+  core_end_pending := false;
+  fabric_end_pending := false;
+  core_forgot := false;
   resets_left := RESET_EVENTS;
 end;
 end;
@@ -584,8 +593,14 @@ begin
     l2_half_valid := false;
     undefine l2_half;
 
-    -- match against the oldest issued write-back not yet landed
-    if !stage.orphan then
+    -- match against the oldest issued write-back not yet landed; a write that
+    -- the core forgot in a reset the fabric side has not seen yet is counted
+    -- but has no list entry
+    if !stage.orphan & fabric_end_reset then
+      error "write counted while the fabric end is in reset";
+    elsif !stage.orphan & core_forgot then
+      accepted_pending := accepted_pending + 1;
+    elsif !stage.orphan then
       found := false;
       for i: ListIndex do
         if !found & i < list_count & list[i].issued
@@ -637,33 +652,37 @@ begin
 end;
 
 -- Resets
+-- A pin resets its own domain's logic at once. Each FIFO end sees either pin
+-- through its own synchronizer, in any order, and stops its pushes and pops
+-- then. The end that consumes a FIFO sees that FIFO emptied when it sees the
+-- reset, and both FIFOs are empty once both ends have seen it. The minimum
+-- pulse makes both ends see the reset before any end or logic leaves it. A
+-- pin is released only after that, because until then only the rules that
+-- leave reset read it.
+
+-- Once both ends have seen a core reset, the newest value of every line is
+-- what the L2 will hold when the write that fabric_if kept has landed
+procedure SettleAfterCoreReset();
+begin
+  if core_forgot & !core_end_pending & !fabric_end_pending then
+    for l: Line do
+      latest[l] := NewestOutsideCache(l);
+    end;
+    core_forgot := false;
+  end;
+end;
 
 rule "core reset asserted"
   !core_pin & resets_left > 0
 ==>
-var value: Value;
 begin
   resets_left := resets_left - 1;
   core_pin := true;
-
-  -- lines whose newest copy was in the core fall back to what the L2 will hold
-  for l: Line do
-    value := memory[l];
-    if stage.kind = WriteWhole & stage.request.line = l then
-      value := stage.request.data;
-    end;
-    latest[l] := value;
-  end;
-
   core_logic_reset := true;
-  core_end_reset := true;
-  fabric_end_reset := true;
-  ClearFifos();
   ResetCoreLogic();
-  ResetCoreEnd();
-  if !fabric_logic_reset then
-    ResetFabricEndForCore();
-  end;
+  core_forgot := true;
+  core_end_pending := true;
+  fabric_end_pending := true;
 end;
 
 rule "fabric reset asserted"
@@ -679,37 +698,66 @@ begin
   end;
 
   fabric_logic_reset := true;
-  core_end_reset := true;
-  fabric_end_reset := true;
-  ClearFifos();
   ResetFabricLogic();
   ResetL2End();
+  core_end_pending := true;
+  fabric_end_pending := true;
+end;
+
+rule "core end sees a reset"
+  core_end_pending
+==>
+begin
+  core_end_pending := false;
+  core_end_reset := true;
+  ClearResponseFifo();
+  if !fabric_end_pending then
+    ClearRequestFifo();
+  end;
   ResetCoreEnd();
+  accepted_pending := 0;
+  SettleAfterCoreReset();
+end;
+
+rule "fabric end sees a reset"
+  fabric_end_pending
+==>
+begin
+  fabric_end_pending := false;
+  fabric_end_reset := true;
+  ClearRequestFifo();
+  if !core_end_pending then
+    ClearResponseFifo();
+  end;
+  if !fabric_logic_reset then
+    ResetFabricEndForCore();
+  end;
+  SettleAfterCoreReset();
 end;
 
 rule "core pin released"
-  core_pin
+  core_pin & !core_end_pending & !fabric_end_pending
 ==>
 begin
   core_pin := false;
 end;
 
 rule "fabric pin released"
-  fabric_pin
+  fabric_pin & !core_end_pending & !fabric_end_pending
 ==>
 begin
   fabric_pin := false;
 end;
 
 rule "core logic leaves reset"
-  !core_pin & core_logic_reset
+  !core_pin & core_logic_reset & !core_end_pending & !fabric_end_pending
 ==>
 begin
   core_logic_reset := false;
 end;
 
 rule "fabric logic leaves reset"
-  !fabric_pin & fabric_logic_reset
+  !fabric_pin & fabric_logic_reset & !core_end_pending & !fabric_end_pending
 ==>
 begin
   fabric_logic_reset := false;
@@ -717,6 +765,7 @@ end;
 
 rule "core FIFO end leaves reset"
   !core_pin & !fabric_pin & core_end_reset
+  & !core_end_pending & !fabric_end_pending
 ==>
 begin
   core_end_reset := false;
@@ -724,6 +773,7 @@ end;
 
 rule "fabric FIFO end leaves reset"
   !core_pin & !fabric_pin & fabric_end_reset
+  & !core_end_pending & !fabric_end_pending
 ==>
 begin
   fabric_end_reset := false;
@@ -739,18 +789,20 @@ invariant "cache lines hold the last written value"
   endforall;
 
 invariant "a clean or absent line has its newest value outside the cache"
-  forall l: Line do
+  !core_forgot
+  -> forall l: Line do
     !(cache[CacheOf(l)].state = Dirty & cache[CacheOf(l)].tag = l)
     -> NewestOutsideCache(l) = latest[l]
   endforall;
 
 invariant "count never passes an unissued write-back"
-  credit + accepted_pending <= IssuedWrites();
+  !core_forgot -> credit + accepted_pending <= IssuedWrites();
 
 invariant "reads at the fabric side match the core list"
-  !core_logic_reset & !core_end_reset & !fabric_logic_reset & drop_count = 0
+  !core_logic_reset & !core_end_reset & !fabric_logic_reset & !fabric_end_reset
+  & !core_end_pending & !fabric_end_pending & drop_count = 0
   -> reads_outstanding <= ReadsToAnswer();
 
 liveness "traffic drains"
   list_count = 0 & stage.kind = Empty & l2_read_count = 0
-  & !core_pin & !fabric_pin;
+  & !core_pin & !fabric_pin & !core_end_pending & !fabric_end_pending;

@@ -78,6 +78,7 @@ module color_cache
 
   logic             flush_pending;
   logic             flush_any;
+  logic             flush_finish;
   logic [4:0]       flush_index;
 
   logic [1:0]       fill_head;
@@ -220,12 +221,19 @@ module color_cache
 
   assign flush_job = flush_pending & (job_state == JOB_IDLE) & flush_any;
 
+  // End the flush by invalidating every line, once no fill is outstanding.
+  // A line must not turn invalid under its fill, or a new tag could take that fill.
+  assign flush_finish = flush_pending & (job_state == JOB_IDLE) & !flush_any & (fill_count == '0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       filled <= '0;
       dirty <= '0;
     end else begin
+      if (flush_finish) begin
+        valid <= '0;
+      end
       if (replace) begin
         valid[check_index] <= 1'b1;
         filled[check_index] <= 1'b0;
@@ -285,7 +293,7 @@ module color_cache
       flush_pending <= 1'b0;
     end else if (flush_start) begin
       flush_pending <= 1'b1;
-    end else if ((job_state == JOB_IDLE) & !flush_any) begin
+    end else if (flush_finish) begin
       flush_pending <= 1'b0;
     end
   end

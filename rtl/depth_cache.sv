@@ -85,6 +85,7 @@ module depth_cache
   // Flush scan
   logic                flush_active;
   logic                flush_scan_done;
+  logic                flush_finish;
   logic [5:0]          flush_index;
 
   // Outstanding fills
@@ -172,6 +173,9 @@ module depth_cache
       line_filled <= '0;
       line_dirty <= '0;
     end else begin
+      if (flush_finish) begin
+        line_valid <= '0;
+      end
       if (miss_take) begin
         line_valid[check_index] <= 1'b1;
         line_filled[check_index] <= 1'b0;
@@ -323,7 +327,9 @@ module depth_cache
     endcase
   end
 
-  // Scan every entry on flush
+  // Scan every entry on flush, then invalidate every line
+  assign flush_finish = flush_active & flush_scan_done & (engine_state == ENGINE_IDLE);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_active <= 1'b0;
@@ -336,7 +342,7 @@ module depth_cache
     end else if (flush_step) begin
       flush_index <= flush_index + 6'd1;
       flush_scan_done <= (flush_index == 6'(LINES - 1));
-    end else if (flush_active & flush_scan_done & (engine_state == ENGINE_IDLE)) begin
+    end else if (flush_finish) begin
       flush_active <= 1'b0;
       flush_scan_done <= 1'b0;
     end
@@ -438,6 +444,10 @@ module depth_cache
       if (depth_write_valid) begin
         assert (line_filled[depth_write_index] && pin_count[depth_write_index] != '0)
           else $error("depth write to entry %0d that is not pinned and filled", depth_write_index);
+      end
+      if (flush_finish) begin
+        assert (fill_count == '0)
+          else $error("depth flush invalidates with a fill outstanding");
       end
       if (depth_evict_now) begin
         assert (!depth_read_valid)

@@ -6,6 +6,7 @@ module fabric_if
   input  logic         fabric_clk,
   input  logic         fabric_rst,
   input  logic         fifo_reset,
+  input  logic         core_reset,
   input  logic         scan_en,
 
   // Request FIFO read end
@@ -60,7 +61,6 @@ module fabric_if
   logic [4:0]   reads_outstanding;
   logic [4:0]   drop_count;
 
-  logic core_reset;
   logic take;
   logic slot_drop;
   logic slot_kept;
@@ -73,9 +73,6 @@ module fabric_if
   logic head_write_next;
   logic head_last_next;
   logic slot_valid_next;
-
-  // A FIFO-end reset without a fabric reset comes from the core reset
-  assign core_reset = fifo_reset & ~fabric_rst;
 
   assign take = fab_req_valid & fab_req_ready;
 
@@ -156,17 +153,23 @@ module fabric_if
 
   // Count write-backs accepted by the L2
   // A whole write still held when the core resets is finished but not counted,
-  // because the core no longer holds it.
+  // because the core no longer holds it. A write is counted one edge after the L2
+  // took its last beat, and not if the fabric reset is asserted by then. The edge
+  // at which fabric_rst_n falls can see the gated valid either way, so the L2 may
+  // have dropped that beat, and a write sent twice is harmless where a lost one is not.
   logic accepted_end;
+  logic accepted_step;
 
   assign accepted_end = take & head_write & head_last;
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       orphan <= 1'b0;
+      accepted_step <= 1'b0;
     end else begin
       orphan <= (orphan | (core_reset & head_valid & head_write & (head_last | slot_valid)))
               & ~accepted_end;
+      accepted_step <= accepted_end & ~orphan;
     end
   end
 
@@ -175,7 +178,7 @@ module fabric_if
   ) u_accepted (
     .clk       (fabric_clk),
     .rst       (fifo_reset),
-    .increment (accepted_end & ~orphan),
+    .increment (accepted_step & ~fabric_rst),
     .binary    (),
     .gray      (accepted_count)
   );

@@ -99,6 +99,7 @@ module frag_in
   texture_desc_t [3:0]      texture;
   logic [IN_FLIGHT_BITS-1:0] in_flight;
   flush_state_t             flush_state;
+  logic                     flush_report;
   logic                     settle_count;
   logic                     flush_done;
 
@@ -106,6 +107,8 @@ module frag_in
   config_beat_t main_config;
   logic         main_is_config;
   logic         config_apply;
+  logic         buffer_move;
+  logic         cache_flush;
 
   assign main_quad = quad_beat_t'(main_data);
   assign main_config = config_beat_t'(main_data);
@@ -330,6 +333,12 @@ module frag_in
   assign settings.blend_mode = blend_mode;
   assign settings.texture = texture;
 
+  // Flush both caches also when a buffer moves. The caches index by tile and tag by line,
+  // so a new base or pitch could otherwise leave one memory line in two entries.
+  assign buffer_move = main_config.set_depth & ((main_config.depth_base != depth_base) | (main_config.depth_pitch_log2 != depth_pitch_log2))
+                     | main_config.set_color & ((main_config.color_base != color_base) | (main_config.color_pitch_log2 != color_pitch_log2));
+  assign cache_flush = main_config.flush | buffer_move;
+
   // Pulse invalidate and flush after the settings
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,28 +346,31 @@ module frag_in
       flush_start <= 1'b0;
     end else begin
       texture_invalidate <= config_apply & main_config.texture_invalidate;
-      flush_start <= config_apply & main_config.flush;
+      flush_start <= config_apply & cache_flush;
     end
   end
 
   // Sequence the flush. New checks wait while the caches scan.
+  // Only a requested flush waits for the L2 and reports done.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_state <= FLUSH_IDLE;
+      flush_report <= 1'b0;
       settle_count <= 1'b0;
       flush_done <= 1'b0;
     end else begin
       flush_done <= 1'b0;
       case (flush_state)
         FLUSH_IDLE: begin
-          if (config_apply & main_config.flush) begin
+          if (config_apply & cache_flush) begin
             flush_state <= FLUSH_BUSY;
+            flush_report <= main_config.flush;
           end
         end
         FLUSH_BUSY: begin
           // Ignore the busy flags until the cycle after the start pulse
           if (~flush_start & ~depth_flush_busy & ~color_flush_busy) begin
-            flush_state <= FLUSH_SETTLE;
+            flush_state <= flush_report ? FLUSH_SETTLE : FLUSH_IDLE;
             settle_count <= 1'b0;
           end
         end

@@ -5,9 +5,9 @@ module l2_port
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         fifo_rst,
+  input  logic         fifo_reset,
   input  logic         fabric_clk,
-  input  logic         fabric_fifo_rst,
+  input  logic         fabric_fifo_reset,
   input  logic         scan_en,
 
   // Depth cache
@@ -49,7 +49,6 @@ module l2_port
   output logic         writeback_pending,
 
   // Fabric side of the crossing
-  output logic         fabric_fifo_reset,
   output logic         request_valid,
   input  logic         request_ready,
   output logic         request_write,
@@ -81,19 +80,6 @@ module l2_port
     end
     return sum[3:0];
   endfunction
-
-  // FIFO-end resets
-  // Register each end's reset once. Its input asserts asynchronously, and every flop
-  // of the end and every decision taken on it must see one resolved value per edge.
-  logic fifo_reset;
-
-  always_ff @(posedge clk) begin
-    fifo_reset <= fifo_rst;
-  end
-
-  always_ff @(posedge fabric_clk) begin
-    fabric_fifo_reset <= fabric_fifo_rst;
-  end
 
   // Read queue, in issue order
   logic [1:0]  read_id    [READ_ENTRIES];
@@ -232,7 +218,15 @@ module l2_port
   end
 
   // Replay rows, one clock gate per half line
+  // The core reset closes the row gates at once. Its first edge can leave the
+  // write-back logic in a mixed state, and the fabric side may still read an
+  // issued row until it sees the reset.
   logic [255:0] write_data;
+  logic         lower_write;
+  logic         upper_write;
+
+  assign lower_write = start_writeback & ~rst;
+  assign upper_write = end_writeback & ~rst;
 
   assign write_data = writer_color ? color_req_data : depth_req_data;
   assign writeback_newest = writeback_tail - 2'd1;
@@ -245,14 +239,14 @@ module l2_port
 
     clock_gate u_lower_gate (
       .clk         (clk),
-      .enable      (start_writeback && writeback_tail == 2'(s)),
+      .enable      (lower_write && writeback_tail == 2'(s)),
       .test_enable (scan_en),
       .gated_clk   (lower_clk)
     );
 
     clock_gate u_upper_gate (
       .clk         (clk),
-      .enable      (end_writeback && writeback_newest == 2'(s)),
+      .enable      (upper_write && writeback_newest == 2'(s)),
       .test_enable (scan_en),
       .gated_clk   (upper_clk)
     );

@@ -40,17 +40,21 @@ module rop_slice
   output logic [19:0]  scan_out
 );
 
-  logic core_rst;
-  logic fabric_rst;
-  logic core_fifo_rst;
-  logic fabric_fifo_rst;
-  logic either_rst_n;
+  localparam int CORE_PIN = 0;
+  localparam int FABRIC_PIN = 1;
+
+  logic       core_rst;
+  logic       fabric_rst;
+  logic       core_fifo_rst;
+  logic       fabric_fifo_rst;
+  logic       core_reset_at_fabric;
+  logic [1:0] reset_pins_n;
+  logic [1:0] released_at_core;
+  logic [1:0] released_at_fabric;
 
   settings_t settings;
 
-  // Reset synchronizers
-  assign either_rst_n = core_rst_n & fabric_rst_n;
-
+  // Reset synchronizers of each domain's own logic
   reset_sync u_core_reset (
     .clk        (core_clk),
     .reset_n_in (core_rst_n),
@@ -63,17 +67,36 @@ module rop_slice
     .reset_out  (fabric_rst)
   );
 
-  reset_sync u_core_fifo_reset (
-    .clk        (core_clk),
-    .reset_n_in (either_rst_n),
-    .reset_out  (core_fifo_rst)
-  );
+  // See both reset pins in both domains
+  // These synchronize the assertion as well as the release, so that a domain that keeps
+  // running sees the other domain's reset only at its own edges. The running domain stops
+  // its pushes and pops through these, at the same depth as its pointer synchronizers, so
+  // it has stopped before any pointer change of the resetting domain can reach it.
+  assign reset_pins_n[CORE_PIN] = core_rst_n;
+  assign reset_pins_n[FABRIC_PIN] = fabric_rst_n;
 
-  reset_sync u_fabric_fifo_reset (
-    .clk        (fabric_clk),
-    .reset_n_in (either_rst_n),
-    .reset_out  (fabric_fifo_rst)
-  );
+  for (genvar pin = 0; pin < 2; pin++) begin : gen_core_side
+    sync_bit u_sync (
+      .clk      (core_clk),
+      .rst      (1'b0),
+      .data_in  (reset_pins_n[pin]),
+      .data_out (released_at_core[pin])
+    );
+  end
+
+  for (genvar pin = 0; pin < 2; pin++) begin : gen_fabric_side
+    sync_bit u_sync (
+      .clk      (fabric_clk),
+      .rst      (1'b0),
+      .data_in  (reset_pins_n[pin]),
+      .data_out (released_at_fabric[pin])
+    );
+  end
+
+  // Hold each FIFO end in reset while either pin is seen
+  assign core_fifo_rst = ~&released_at_core;
+  assign fabric_fifo_rst = ~&released_at_fabric;
+  assign core_reset_at_fabric = ~released_at_fabric[CORE_PIN];
 
   // Scan outputs, driven once the chains are stitched
   assign scan_out = '0;
@@ -480,7 +503,6 @@ module rop_slice
   );
 
   // L2 fabric port
-  logic         fabric_fifo_reset;
   logic         request_valid;
   logic         request_ready;
   logic         request_write;
@@ -498,9 +520,9 @@ module rop_slice
   l2_port u_l2_port (
     .clk                (core_clk),
     .rst                (core_rst),
-    .fifo_rst           (core_fifo_rst),
+    .fifo_reset         (core_fifo_rst),
     .fabric_clk         (fabric_clk),
-    .fabric_fifo_rst    (fabric_fifo_rst),
+    .fabric_fifo_reset  (fabric_fifo_rst),
     .scan_en            (scan_en),
     .depth_req_valid    (depth_req_valid),
     .depth_req_ready    (depth_req_ready),
@@ -533,7 +555,6 @@ module rop_slice
     .texture_fill_last  (texture_fill_last),
     .texture_fill_data  (texture_fill_data),
     .writeback_pending  (writeback_pending),
-    .fabric_fifo_reset  (fabric_fifo_reset),
     .request_valid      (request_valid),
     .request_ready      (request_ready),
     .request_write      (request_write),
@@ -552,7 +573,8 @@ module rop_slice
   fabric_if u_fabric_if (
     .fabric_clk     (fabric_clk),
     .fabric_rst     (fabric_rst),
-    .fifo_reset     (fabric_fifo_reset),
+    .fifo_reset     (fabric_fifo_rst),
+    .core_reset     (core_reset_at_fabric),
     .scan_en        (scan_en),
     .request_valid  (request_valid),
     .request_ready  (request_ready),

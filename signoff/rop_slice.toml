@@ -72,3 +72,27 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+
+# Reset pins
+# Each pin reaches the asynchronous set of its own domain's reset synchronizer and the first
+# stage of one two-stage synchronizer in each domain, and nothing else.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "asynchronous reset pins; each domain sees each pin through a synchronizer of its own clock"
+
+# Gray pointers and the accepted write-back count
+# The first stages are cleared while their end is in reset, which the two-stage synchronizers
+# of the reset pins in that end's own domain decide.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_l2_port.u_request_fifo.u_write_sync.gen_bit[*].u_sync.data_in", "u_l2_port.u_request_fifo.u_read_sync.gen_bit[*].u_sync.data_in", "u_l2_port.u_response_fifo.u_write_sync.gen_bit[*].u_sync.data_in", "u_l2_port.u_response_fifo.u_read_sync.gen_bit[*].u_sync.data_in", "u_l2_port.u_accepted_sync.gen_bit[*].u_sync.data_in"]
+gated_by = ["gen_core_side[*].u_sync.data_out", "gen_fabric_side[*].u_sync.data_out"]
+reason = "Gray pointers of both crossing FIFOs and the Gray count of accepted write-backs, one bit changing per step"
+
+# FIFO words and replay rows
+[[crossing]]
+scheme = "qualified"
+from = ["u_l2_port.u_request_fifo.gen_row[*].word", "u_l2_port.u_response_fifo.gen_row[*].word", "u_l2_port.gen_slot[*].lower_half", "u_l2_port.gen_slot[*].upper_half"]
+reason = "written in the sending domain before the write pointer that shows them, and read only while the synchronized pointer shows them written; a replay row stays unchanged until its write-back is reported accepted"

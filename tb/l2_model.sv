@@ -66,6 +66,45 @@ module l2_model
   logged_request_t request_log [$];
   realtime last_write_time = 0;
 
+  // Time and data of the latest write of each line whose last beat was taken
+  realtime write_time [line_addr_t];
+  line_t write_data [line_addr_t];
+
+  // From a core reset alone until the link takes new work, the fabric side may
+  // complete the beat it offered when core_rst_n fell, two more reads and two
+  // writes in all, every one of them queued before the reset. The fabric side
+  // sees the pin at its second edge in RTL simulation, so the third read that a
+  // late synchronizer allows is not granted here.
+  localparam int WINDOW_READS = 2;
+  localparam int WINDOW_WRITES = 2;
+
+  bit core_reset_window = 0;
+  bit window_offered_pending;
+  request_t window_offered;
+  realtime window_start;
+  int window_reads;
+  int window_writes;
+  request_t window_requests [$];
+
+  // From a flush or a base or pitch change taken on a quiet slice until the link
+  // takes the next half-quad, the slice may send write-backs and nothing else
+  bit layout_window = 0;
+  int layout_windows = 0;
+  int layout_window_writes = 0;
+
+  // Requests owed after a fabric reset: every read without a complete response
+  // and a partly taken write. Each reset's list must come again in its order.
+  typedef struct {
+    logic write;
+    logic [1:0] id;
+    line_addr_t address;
+    int fabric_reset;
+  } owed_request_t;
+
+  owed_request_t owed [$];
+  int fabric_resets = 0;
+  int reissued = 0;
+
   function automatic void log_request(logic write, logic [1:0] id, line_addr_t address, line_t data);
     if (keep_log) begin
       request_log.push_back('{write: write, id: id, address: address, data: data});
@@ -103,6 +142,91 @@ module l2_model
     rsp_valid = 0;
   endfunction
 
+  function automatic void open_core_reset_window();
+    core_reset_window = 1;
+    window_start = $realtime;
+    window_offered = offered_request();
+    window_offered_pending = rst_n && req_valid && !write_open;
+    window_reads = 0;
+    window_writes = int'(write_open);
+    window_requests.delete();
+    if (write_open) begin
+      window_requests.push_back(write_head);
+    end
+    owed.delete();
+  endfunction
+
+  // Judge a first beat or a read taken after core_rst_n fell. The beat offered
+  // then is the oldest request, so it must come first. No request can repeat:
+  // a second read or write-back of a line would need an answer to a read that
+  // the L2 takes only here, after the fabric side stopped passing responses.
+  function automatic void check_core_reset_window(request_t request);
+    string kind = request.write ? "write" : "read";
+    bit offered = window_offered_pending;
+
+    if (offered) begin
+      window_offered_pending = 0;
+      if (request.write != window_offered.write || request.id != window_offered.id ||
+          request.address != window_offered.address) begin
+        fail("fabric", $sformatf("%0s of line 0x%07h, id %0d, taken ahead of the beat offered when core_rst_n fell %0.2f ns ago",
+                                 kind, request.address, request.id, $realtime - window_start));
+      end
+    end
+
+    if (!request.write && !offered) begin
+      window_reads++;
+      if (window_reads > WINDOW_READS) begin
+        fail("fabric", $sformatf("read %0d of line 0x%07h, id %0d, beside the offered beat, sent %0.2f ns after core_rst_n fell before any new work",
+                                 window_reads, request.address, request.id, $realtime - window_start));
+      end
+    end
+    if (request.write) begin
+      window_writes++;
+      if (window_writes > WINDOW_WRITES) begin
+        fail("fabric", $sformatf("write %0d, to line 0x%07h, sent %0.2f ns after core_rst_n fell before any new work",
+                                 window_writes, request.address, $realtime - window_start));
+      end
+    end
+
+    foreach (window_requests[n]) begin
+      if (window_requests[n].write == request.write && window_requests[n].id == request.id &&
+          window_requests[n].address == request.address) begin
+        fail("fabric", $sformatf("%0s of line 0x%07h, id %0d, sent twice after core_rst_n fell before any new work",
+                                 kind, request.address, request.id));
+      end
+    end
+    window_requests.push_back(request);
+  endfunction
+
+  // Note the requests that a fabric reset leaves owed, in their order
+  function automatic void note_owed_requests();
+    fabric_resets++;
+    foreach (reads[n]) begin
+      owed.push_back('{write: 0, id: reads[n].id, address: reads[n].address, fabric_reset: fabric_resets});
+    end
+    if (write_open) begin
+      owed.push_back('{write: 1, id: write_head.id, address: write_head.address, fabric_reset: fabric_resets});
+    end
+  endfunction
+
+  // Match a first beat with the oldest owed request like it. An older owed
+  // read of the same reset still missing means the order was broken.
+  function automatic void match_owed(request_t request);
+    foreach (owed[n]) begin
+      if (owed[n].write == request.write && owed[n].id == request.id && owed[n].address == request.address) begin
+        for (int older = 0; older < n; older++) begin
+          if (owed[older].fabric_reset == owed[n].fabric_reset && !owed[older].write && !request.write) begin
+            fail("fabric", $sformatf("read of line 0x%07h sent again ahead of the older read of line 0x%07h",
+                                     request.address, owed[older].address));
+          end
+        end
+        owed.delete(n);
+        reissued++;
+        return;
+      end
+    end
+  endfunction
+
   function automatic void take_request(request_t request);
     if (trace) begin
       $display("[%0.1f ns] fabric: cycle %0d took a %0s beat, id %0d line 0x%07h last %b", $realtime, cycle,
@@ -110,6 +234,20 @@ module l2_model
     end
     if (request.id == 2'd3) begin
       fail("fabric", $sformatf("request with id 3 to line 0x%07h", request.address));
+    end
+    if (layout_window && !write_open) begin
+      if (!request.write) begin
+        fail("fabric", $sformatf("read of line 0x%07h, id %0d, after a flush or a base or pitch change, before the next half-quad",
+                                 request.address, request.id));
+      end else begin
+        layout_window_writes++;
+      end
+    end
+    if (!write_open) begin
+      if (core_reset_window) begin
+        check_core_reset_window(request);
+      end
+      match_owed(request);
     end
 
     if (write_open) begin
@@ -122,6 +260,8 @@ module l2_model
       l2_memory.write_line(write_head.address, {request.data, write_head.data});
       log_request(1, write_head.id, write_head.address, {request.data, write_head.data});
       last_write_time = $realtime;
+      write_time[write_head.address] = $realtime;
+      write_data[write_head.address] = {request.data, write_head.data};
       write_open = 0;
       writes_taken++;
       return;
@@ -247,8 +387,11 @@ module l2_model
     end
   end
 
+  // A fabric reset may send a request of the core reset window again
   always @(negedge rst_n) begin
     reset_seen = 1;
+    window_requests.delete();
+    note_owed_requests();
     reset_port();
   end
 

@@ -53,6 +53,7 @@ module link_agent
   int pending_flushes = 0;
   int flushes_done = 0;
   int last_latency = 0;
+  realtime last_flush_done_time = 0;
   logic last_late;
   logic reset_seen;
 
@@ -104,12 +105,37 @@ module link_agent
     return send_queue.size() == 0 && !offered && half_quads_in_flight() == 0 && !flush_in_flight();
   endfunction
 
+  // Buffers as every half-quad older than each pending flush left them
+  line_t flush_images [$][line_addr_t];
+
   // Apply the configuration packet at the head of the taken beats
   function automatic void apply_head_config();
     config_beat_t beat = taken.pop_front().data;
     model.apply_config(beat);
     if (beat.flush) begin
       pending_flushes++;
+      flush_images.push_back(reference_memory.lines);
+    end
+  endfunction
+
+  // At a flush done pulse the L2 must already hold every line as the half-quads
+  // older than the flush left it. A line that a younger half-quad has changed since
+  // is skipped, because its eviction may land before the pulse.
+  function automatic void check_flushed_lines();
+    line_t image [line_addr_t] = flush_images.pop_front();
+    int mismatches = 0;
+    foreach (image[address]) begin
+      if (l2_memory.read_line(address) != image[address] &&
+          reference_memory.read_line(address) == image[address]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail("result", $sformatf("flush done, but the L2 does not hold line 0x%07h as the half-quads before the flush left it",
+                                   address));
+        end
+      end
+    end
+    if (mismatches > 4) begin
+      fail("result", $sformatf("flush done, but the L2 differs in %0d lines in all", mismatches));
     end
   endfunction
 
@@ -131,6 +157,7 @@ module link_agent
     gap_left = -1;
     frag_valid = 0;
     pending_flushes = 0;
+    flush_images.delete();
     model.reset();
     prediction.reset();
     reference_stale = 1;
@@ -142,6 +169,7 @@ module link_agent
     logic [1:0] expected;
     string problem;
 
+    settle_memory();
     while (taken.size() != 0 && is_config(taken[0].data)) begin
       apply_head_config();
     end
@@ -150,7 +178,6 @@ module link_agent
       return;
     end
 
-    settle_memory();
     beat = taken[0].data;
     expected = model.run_half_quad(beat);
     if (frag_result_pass !== expected) begin
@@ -192,6 +219,8 @@ module link_agent
     end
     pending_flushes--;
     flushes_done++;
+    last_flush_done_time = $realtime;
+    check_flushed_lines();
   endfunction
 
   // Sample at each rising edge, drive shortly after it
@@ -222,7 +251,7 @@ module link_agent
         if (frag_valid && frag_ready) begin
           taken.push_back('{data: frag_data, cycle: cycle});
           if (send_queue[0].note != "") begin
-            $display("[%0.1f ns] %s", $realtime, send_queue[0].note);
+            enter_phase(send_queue[0].note);
           end
           void'(send_queue.pop_front());
           offered = 0;

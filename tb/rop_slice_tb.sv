@@ -119,6 +119,68 @@ module rop_slice_tb;
     .xbus_out (xbus_out)
   );
 
+  // End the core reset window of the L2 model once the link takes new work
+  config_beat_t offered_config;
+  assign offered_config = frag_data;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && frag_valid && frag_ready && (offered_config.kind == KIND_QUAD || offered_config.flush)) begin
+      u_l2.core_reset_window = 0;
+    end
+  end
+
+  // Track the layout that the slice holds and how long it has been quiet. A
+  // flush or a base or pitch change taken after QUIET_CYCLES without a half-quad
+  // in flight or a request on the fabric port opens the L2 model's write-back
+  // window, so that no read of an older half-quad can fall inside it.
+  localparam int QUIET_CYCLES = 32;
+  line_addr_t held_depth_base;
+  line_addr_t held_color_base;
+  logic [3:0] held_depth_pitch;
+  logic [3:0] held_color_pitch;
+  int quiet_cycles;
+
+  function automatic bit layout_changes(config_beat_t beat);
+    return (beat.set_depth && (beat.depth_base != held_depth_base || beat.depth_pitch_log2 != held_depth_pitch)) ||
+           (beat.set_color && (beat.color_base != held_color_base || beat.color_pitch_log2 != held_color_pitch));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_depth_base = '0;
+      held_color_base = '0;
+      held_depth_pitch = '0;
+      held_color_pitch = '0;
+      quiet_cycles = 0;
+      u_l2.layout_window = 0;
+    end else begin
+      if (frag_valid && frag_ready && offered_config.kind == KIND_QUAD) begin
+        u_l2.layout_window = 0;
+      end
+      if (frag_valid && frag_ready && offered_config.kind == KIND_CONFIG) begin
+        if ((offered_config.flush || layout_changes(offered_config)) && quiet_cycles >= QUIET_CYCLES) begin
+          u_l2.layout_window = 1;
+          u_l2.layout_windows++;
+        end
+        if (offered_config.set_depth) begin
+          held_depth_base = offered_config.depth_base;
+          held_depth_pitch = offered_config.depth_pitch_log2;
+        end
+        if (offered_config.set_color) begin
+          held_color_base = offered_config.color_base;
+          held_color_pitch = offered_config.color_pitch_log2;
+        end
+      end
+
+      // Count quiet cycles
+      if (u_link.half_quads_in_flight() == 0 && u_l2.reads.size() == 0 && !fab_req_valid && fabric_rst_n) begin
+        quiet_cycles++;
+      end else begin
+        quiet_cycles = 0;
+      end
+    end
+  end
+
   // Core clock from the run's period
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -173,8 +235,8 @@ module rop_slice_tb;
         waited = 0;
       end
       if (waited > IDLE_TIMEOUT_CYCLES) begin
-        fail("watchdog", $sformatf("no progress for %0d cycles: %0d beats queued, %0d half-quads in flight",
-                                   waited, u_link.send_queue.size(), u_link.half_quads_in_flight()));
+        fail("watchdog", $sformatf("no progress for %0d cycles in phase \"%s\": %0d beats queued, %0d half-quads in flight",
+                                   waited, current_phase, u_link.send_queue.size(), u_link.half_quads_in_flight()));
         end_run();
       end
     end
@@ -394,6 +456,10 @@ module rop_slice_tb;
              u_link.beats_taken, u_link.outcomes, u_link.late_outcomes, u_link.fragments);
     $display("[%0.1f ns] %s: L2 took %0d reads and %0d writes, peak %0d reads outstanding per id, %0d xbus cycles checked",
              $realtime, test_name, u_l2.reads_taken, u_l2.writes_taken, u_l2.peak_outstanding, u_xbus.compared);
+    $display("[%0.1f ns] %s: %0d fabric resets, %0d requests dropped by them sent again", $realtime, test_name,
+             u_l2.fabric_resets, u_l2.reissued);
+    $display("[%0.1f ns] %s: %0d flushes or base and pitch changes checked for reads, %0d write-backs in them", $realtime,
+             test_name, u_l2.layout_windows, u_l2.layout_window_writes);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -408,6 +474,10 @@ module rop_slice_tb;
     if (u_l2.reads.size() != 0 || u_l2.write_open) begin
       fail("fabric", $sformatf("%0d reads unanswered or a write open after the final flush", u_l2.reads.size()));
     end
+    if (u_l2.owed.size() != 0) begin
+      fail("fabric", $sformatf("%0d requests dropped by a fabric reset never sent again, the first to line 0x%07h",
+                               u_l2.owed.size(), u_l2.owed[0].address));
+    end
     if (u_link.outcomes == 0) begin
       fail("result", "no outcome in the whole run");
     end
@@ -418,6 +488,7 @@ module rop_slice_tb;
   task automatic pulse_core_reset();
     $display("[%0.1f ns] core reset", $realtime);
     core_rst_n = 0;
+    u_l2.open_core_reset_window();
     u_link.discard_in_flight();
     sent.reset();
     send_config(layout);
@@ -574,6 +645,90 @@ module rop_slice_tb;
     end
   endtask
 
+  // Coordinate u in a texel tile column that is 0 modulo 8, whose lines share the
+  // tag entries of column 0. The footprint stays in the tile or reaches the next.
+  function automatic logic [15:0] shared_column_u(int tile);
+    int texel = 4 * tile + stimulus.below(4);
+    return 16'((texel << 4) | stimulus.below(16));
+  endfunction
+
+  function automatic int other_shared_column(int log2_width, int tile);
+    int columns = 1 << (log2_width - 5);
+    return (tile + 8 * (1 + stimulus.below(columns - 1))) % (8 * columns);
+  endfunction
+
+  // Pairs of half-quads on fresh pixels (quad rows 48 to 63) whose texels lie in
+  // two tile columns that share one direct-mapped entry at the same v. Split 1
+  // puts the two fragments of each half-quad on different columns, split 0 puts
+  // the two half-quads of a pair on different columns.
+  int shared_column_count = 0;
+
+  task automatic texture_shared_columns(bit split, int pairs);
+    for (int n = 0; n < pairs; n++) begin
+      int texture_index = stimulus.below(4);
+      texture_desc_t texture = sent.settings.texture[texture_index];
+      logic [15:0] v = stimulus.coordinate(int'(texture.log2_height));
+      int tile [2];
+      tile[0] = 8 * stimulus.below(1 << (int'(texture.log2_width) - 5));
+      tile[1] = other_shared_column(int'(texture.log2_width), tile[0]);
+      for (int half = 0; half < 2; half++) begin
+        int slot = shared_column_count;
+        logic [15:0] u [2];
+        u[0] = shared_column_u(tile[half]);
+        u[1] = shared_column_u(split ? tile[1 - half] : tile[half]);
+        send_quad(slot % 16, 48 + slot / 32, (slot / 16) % 2, 2'b11, slot % 16 == 0, texture_index,
+                  link_beats::make_fragment(24'h0, u[0], v, 32'hFFFF_FFFF),
+                  link_beats::make_fragment(24'h0, u[1], v, 32'hFFFF_FFFF),
+                  stimulus.chance(20) ? stimulus.below(4) : 0);
+        shared_column_count++;
+      end
+    end
+  endtask
+
+  // Shared entries between the lines of two fragments and of two half-quads
+  task automatic texture_shared_entry();
+    int log2_sizes [4][2] = '{'{6, 6}, '{6, 6}, '{7, 5}, '{10, 2}};
+    config_beat_t beat = '0;
+    bit filled [line_addr_t];
+    int fills = 0;
+    int refills = 0;
+
+    // Set 64 x 64 repeat and clamp, 128 x 32 and 1024 x 4
+    wait_idle();
+    beat.set_texture = 4'b1111;
+    for (int t = 0; t < 4; t++) begin
+      beat.texture[t] = make_texture(10 + t, log2_sizes[t][0], log2_sizes[t][1], t % 2 == 1, t == 1);
+    end
+    send_config(beat);
+
+    set_stalls(0, 100, 0, 10, 0);
+    u_l2.request_log.delete();
+    u_l2.keep_log = 1;
+    u_link.announce("texture: shared entry, the two fragments of a half-quad on tile columns 0 and 8");
+    texture_shared_columns(1, 64);
+    u_link.announce("texture: shared entry, consecutive half-quads on tile columns 0 and 8");
+    texture_shared_columns(0, 64);
+    set_stalls(10, 70, 20, 4, 16);
+    u_link.announce("texture: shared entry, both arrangements with L2 stalls");
+    for (int n = 0; n < 8; n++) begin
+      texture_shared_columns(n % 2, 16);
+    end
+    flush_and_compare("the shared texture entry cases");
+    u_l2.keep_log = 0;
+
+    // Check that lines were filled again after the other column took their entry
+    foreach (u_l2.request_log[n]) begin
+      if (u_l2.request_log[n].id == ID_TEXTURE) begin
+        fills++;
+        refills += int'(filled.exists(u_l2.request_log[n].address));
+        filled[u_l2.request_log[n].address] = 1;
+      end
+    end
+    $display("[%0.1f ns] texture: shared entry, %0d texture fills, %0d of them of a line filled before", $realtime,
+             fills, refills);
+    expect_step(refills != 0, "no texture line was filled a second time in the shared entry cases");
+  endtask
+
   task automatic test_texture();
     config_beat_t beat = '0;
     default_layout(DEPTH_ALWAYS, 0, BLEND_REPLACE);
@@ -604,6 +759,8 @@ module rop_slice_tb;
     send_config(beat);
     set_stalls(0, 100, 0, 6, 10);
     texture_entry_nine(32, 512);
+
+    texture_shared_entry();
   endtask
 
   task automatic test_hazards();
@@ -709,6 +866,123 @@ module rop_slice_tb;
     alias_layout(BLEND_ADD);
     send_config(layout);
     send_strips(3);
+  endtask
+
+  // Depth and color layouts of the base and pitch cases, in a memory area of their own
+  localparam line_addr_t MOVED_DEPTH_BASE = DEPTH_BASE + 26'h2000;
+  localparam line_addr_t MOVED_COLOR_BASE = COLOR_BASE + 26'h2000;
+
+  function automatic config_beat_t moved_layout(int base_offset, int pitch_log2, bit flush);
+    config_beat_t beat = '0;
+    beat.set_depth = 1;
+    beat.depth_func = DEPTH_LESS;
+    beat.depth_write = 1;
+    beat.depth_base = MOVED_DEPTH_BASE + line_addr_t'(base_offset);
+    beat.depth_pitch_log2 = 4'(pitch_log2);
+    beat.set_color = 1;
+    beat.blend_mode = BLEND_ADD;
+    beat.color_base = MOVED_COLOR_BASE + line_addr_t'(base_offset);
+    beat.color_pitch_log2 = 4'(pitch_log2);
+    beat.flush = flush;
+    return beat;
+  endfunction
+
+  // Send a pair of equal fragments to the top left pixels of a tile
+  task automatic send_tile_pair(int tile_x, int tile_y, logic [23:0] depth);
+    send_quad(2 * tile_x, 2 * tile_y, 0, 2'b11, 0, stimulus.below(4),
+              link_beats::make_fragment(depth, 16'(stimulus.next()), 16'(stimulus.next()), stimulus.color()),
+              link_beats::make_fragment(depth, 16'(stimulus.next()), 16'(stimulus.next()), stimulus.color()));
+  endtask
+
+  // One memory line, tile (column, row) of the first layout (16-tile pitch), is
+  // written dirty there and then reached at another cache entry under a second
+  // layout: pitch 8 tiles (moved 0), where it is tile (column, 2 row), or the base
+  // 8 lines on (moved 1), where it is tile (column + 8, row - 1). Flush 1 flushes
+  // ahead of the change and flush 2 in the changing packet. Order 0 then evicts
+  // both copies, the new one first, and reads the line back under the second
+  // layout. Order 1 returns to the first layout at once and reads it there.
+  // Depths are chosen so that a stale copy turns a fail into a pass.
+  task automatic moved_line_round(bit moved, int flush, bit order, int column, int row);
+    config_beat_t first = moved_layout(0, 4, 0);
+    config_beat_t second = moved ? moved_layout(8, 4, flush == 2) : moved_layout(0, 3, flush == 2);
+    int tile_x = moved ? column + 8 : column;
+    int tile_y = moved ? row - 1 : 2 * row;
+
+    u_link.announce($sformatf("config: %0s changed, %0s, line of tile (%0d, %0d) reached as tile (%0d, %0d), %0s",
+                              moved ? "base" : "pitch",
+                              flush == 0 ? "no flush" : flush == 1 ? "flush ahead" : "flush in the packet",
+                              column, row, tile_x, tile_y,
+                              order ? "back to the first layout" : "both copies evicted"));
+    send_config(first);
+    send_tile_pair(column, row, 24'h400000);
+    if (flush == 1) begin
+      config_beat_t beat = '0;
+      beat.flush = 1;
+      send_config(beat);
+    end
+    send_config(second);
+    send_tile_pair(tile_x, tile_y, 24'h500000);
+    send_tile_pair(tile_x, tile_y, 24'h300000);
+    if (!order) begin
+      send_tile_pair(tile_x, tile_y + 8, 24'h7F0000);
+      send_tile_pair(tile_x, row, 24'h7F0000);
+      send_tile_pair(tile_x, tile_y, 24'h350000);
+    end else begin
+      send_config(first);
+      send_tile_pair(column, row, 24'h350000);
+    end
+    send_tile_pair(column, row + 8, 24'h7F0000);
+    wait_idle();
+  endtask
+
+  // Base and pitch changes that put one memory line in two cache entries
+  task automatic config_moved_lines();
+    int column = 0;
+    enter_phase("config: base and pitch changes over dirty lines");
+    layout = moved_layout(0, 4, 0);
+    layout.texture = sent.settings.texture;
+    preset_depth(0, 0, 64, 96, '{24'h800000});
+    for (int moved = 0; moved < 2; moved++) begin
+      for (int flush = 0; flush < 3; flush++) begin
+        for (int order = 0; order < 2; order++) begin
+          moved_line_round(moved, flush, order, column % 8, moved ? 3 : 1);
+          column++;
+        end
+      end
+    end
+    flush_and_compare("the base and pitch changes");
+    config_write_backs_only();
+  endtask
+
+  // Dirty a block of depth and color lines, let the slice go quiet, then flush or
+  // move the buffers and hold the next half-quad back until the slice is idle
+  // again. The L2 model fails any read in between.
+  task automatic config_write_backs_only();
+    string names [4] = '{"a flush", "a base change", "a pitch change", "a flush with a base change"};
+    int windows = u_l2.layout_windows;
+    int waited = 0;
+
+    send_config(moved_layout(0, 4, 0));
+    for (int round = 0; round < 4; round++) begin
+      for (int tile = 0; tile < 12; tile++) begin
+        send_tile_pair(tile % 6, 4 + tile / 6, 24'h100000 - 24'(round * 24'h10000 + tile));
+      end
+      wait_idle();
+      while (quiet_cycles < QUIET_CYCLES) begin
+        wait_core(1);
+        give_up_after(waited, "quiet slice");
+      end
+      u_link.announce($sformatf("config: %0s from a quiet slice, write-backs only", names[round]));
+      case (round)
+        0: send_config(moved_layout(0, 4, 1));
+        1: send_config(moved_layout(8, 4, 0));
+        2: send_config(moved_layout(8, 3, 0));
+        default: send_config(moved_layout(0, 4, 1));
+      endcase
+      wait_idle();
+    end
+    expect_step(u_l2.layout_windows == windows + 4, "a flush or a layout change from a quiet slice was not checked for reads");
+    flush_and_compare("the flushes and layout changes from a quiet slice");
   endtask
 
   task automatic test_config();
@@ -833,6 +1107,8 @@ module rop_slice_tb;
       end
     end
     flush_and_compare("the invalidates behind misses");
+
+    config_moved_lines();
   endtask
 
   task automatic test_core_reset();
@@ -872,6 +1148,9 @@ module rop_slice_tb;
     for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
       reset_in_write_backs(step);
     end
+
+    resets_at_phases(0);
+    held_write_across_core_reset(0, 24'h700000, 24'h600000);
   endtask
 
   // Reset a fixed time after the L2 took the first beat of a write-back, with the
@@ -912,7 +1191,7 @@ module rop_slice_tb;
   task automatic give_up_after(inout int waited, input string what);
     waited++;
     if (waited > IDLE_TIMEOUT_CYCLES) begin
-      fail("watchdog", $sformatf("no %s after %0d fabric cycles", what, waited));
+      fail("watchdog", $sformatf("no %s after %0d fabric cycles in phase \"%s\"", what, waited, current_phase));
       end_run();
     end
   endtask
@@ -953,6 +1232,9 @@ module rop_slice_tb;
     wait_reads_outstanding(3);
     #0.43;
     pulse_fabric_reset();
+
+    resets_at_phases(1);
+    held_write_across_core_reset(1, 24'h700000, 24'h600000);
   endtask
 
   // Random link gaps, L2 ready and response gaps in percent, and the L2 latency
@@ -1004,11 +1286,11 @@ module rop_slice_tb;
     end
   endtask
 
-  // Fail a spare case whose sequence did not happen as built, since it then
+  // Fail a directed case whose sequence did not happen as built, since it then
   // proves nothing about its counterexample
   function automatic void expect_step(bit happened, string text);
     if (!happened) begin
-      fail("spare", $sformatf("case not reached: %s", text));
+      fail("bench", $sformatf("case not reached: %s", text));
     end
   endfunction
 
@@ -1389,6 +1671,229 @@ module rop_slice_tb;
     flush_and_compare($sformatf("the write-back count case with %0s", flush ? "a flush" : "an eviction"));
   endtask
 
+  // Placement of the pinned entry cases: tile rows from 60 on, fresh and preset
+  localparam int PINNED_FIRST_TILE_ROW = 60;
+  localparam int PINNED_ROUND_TILE_ROWS = 8;
+
+  // Whether the L2 took a read of the line for the given cache since its log was cleared
+  function automatic bit line_read(logic [1:0] id, line_addr_t address);
+    foreach (u_l2.request_log[n]) begin
+      if (!u_l2.request_log[n].write && u_l2.request_log[n].id == id && u_l2.request_log[n].address == address) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // H0, H1 and H2 back to back on one depth and color entry (x = 0, 32 and 0 on
+  // one row) or, for color alone, on one color entry (rows 16 pixels apart at
+  // x = 0). H1 misses on the entry that H0 has pinned, while H2 would hit H0's
+  // line. Entry is stalled by H0's own fill, which the L2 holds back (stall 0),
+  // by a drain after H0 is found hidden at the late point (stall 1), or not at
+  // all (stall 2). H2 must see H0's depth, and nothing may hang.
+  task automatic pinned_entry_round(bit color_only, int stall, int round);
+    string stalls [3] = '{"H0 waiting for its held fill", "a drain after H0 is hidden late", "no stall"};
+    int tile_row = PINNED_FIRST_TILE_ROW + PINNED_ROUND_TILE_ROWS * round;
+    int quad_y = 2 * tile_row;
+    int other_quad_x = color_only ? 0 : 16;
+    int other_quad_y = color_only ? quad_y + 8 : quad_y;
+    bit late = stall == 1;
+    logic [23:0] first = late ? 24'hFFFFFF : 24'h600000;
+    logic [23:0] third = late ? 24'h7F0000 : 24'h600001;
+    line_addr_t first_line = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, tile_row);
+    line_addr_t first_color = tile_line(layout.color_base, int'(layout.color_pitch_log2), 0, tile_row);
+    int outcomes;
+    int waited = 0;
+    bit queued;
+    string requests = "";
+
+    // Steer the test point, with H0's line present unless its fill is to be held
+    steer_prediction(stall == 0 ? quad_y + 2 : quad_y, late, 0);
+    send_depth(DEPTH_LESS, 1);
+    wait_idle();
+
+    outcomes = u_link.outcomes;
+    u_l2.request_log.delete();
+    u_l2.keep_log = 1;
+    u_l2.hold_ready = stall == 0;
+    u_link.announce($sformatf("spare: pinned entry, %0s, H0 (0, %0d), H1 (%0d, %0d), H2 (0, %0d), %0s",
+                              color_only ? "color alone" : "depth and color", 2 * quad_y, 2 * other_quad_x,
+                              2 * other_quad_y, 2 * quad_y, stalls[stall]));
+    send_pair(quad_y, first, 0, 0);
+    send_pair(other_quad_y, 24'h700000, 0, other_quad_x);
+    send_pair(quad_y, third, 0, 0);
+    while ((u_link.send_queue.size() != 0 || u_link.offered) && waited < QUEUE_TIMEOUT_CYCLES) begin
+      wait_core(1);
+      waited++;
+    end
+    queued = u_link.send_queue.size() == 0 && !u_link.offered && u_link.outcomes == outcomes;
+    if (stall == 0) begin
+      wait_core(QUEUE_SETTLE_CYCLES);
+      queued &= u_link.outcomes == outcomes;
+      u_l2.hold_ready = 0;
+    end
+    wait_idle();
+    u_l2.keep_log = 0;
+
+    // Check that the arrangement ran as built
+    foreach (u_l2.request_log[n]) begin
+      requests = {requests, $sformatf(" %0s%0d:%07h", u_l2.request_log[n].write ? "W" : "R",
+                                      u_l2.request_log[n].id, u_l2.request_log[n].address)};
+    end
+    $display("[%0.1f ns] spare: pinned entry, outcomes %b%0s %b%0s %b%0s, requests%0s", $realtime,
+             outcome_back(3).pass, outcome_back(3).late ? " late" : "", outcome_back(2).pass,
+             outcome_back(2).late ? " late" : "", outcome_back(1).pass, outcome_back(1).late ? " late" : "",
+             requests);
+    expect_step(queued, "H0, H1 and H2 not all taken before H0's outcome");
+    expect_step(outcome_back(3).late == late, "H0 tested at the other point");
+    if (stall == 0) begin
+      expect_step(line_read(color_only ? ID_COLOR : ID_DEPTH, color_only ? first_color : first_line),
+                  "H0 did not miss");
+    end
+  endtask
+
+  // Younger hits on an entry that an older lookahead miss waits for
+  task automatic spare_pinned_entry();
+    int round = 0;
+    $display("[%0.1f ns] spare: pinned entry, H1 misses on H0's pinned entry while H2 would hit it", $realtime);
+    preset_depth(0, 4 * PINNED_FIRST_TILE_ROW, 64, 4 * PINNED_ROUND_TILE_ROWS * 6, '{24'h800000});
+    for (int color_only = 0; color_only < 2; color_only++) begin
+      for (int stall = 0; stall < 3; stall++) begin
+        pinned_entry_round(color_only, stall, round);
+        round++;
+      end
+    end
+    flush_and_compare("the pinned entry cases");
+  endtask
+
+  // Write-back H of line A held whole in fabric_if by the L2 across a core reset
+  // alone. New half-quads and a flush queue behind H before the L2 takes it, and
+  // the L2 then holds back the flush's write-back W of A. Flush done must wait for
+  // W's last beat. With fabric 1 the L2 takes W's first beat and a fabric reset
+  // follows, and W must still reach the L2.
+  task automatic held_write_across_core_reset(bit fabric, logic [23:0] old_depth, logic [23:0] new_depth);
+    string run = fabric ? "fabric_reset" : "core_reset";
+    line_addr_t line_a;
+    realtime reset_end;
+    realtime accepted;
+    int flushes;
+    int waited = 0;
+    config_beat_t beat = '0;
+
+    enter_phase($sformatf("%0s: write-back held whole across a core reset, then a flush%0s", run,
+                          fabric ? " and a fabric reset" : ""));
+    wait_idle();
+    set_stalls(0, 100, 0, 10, 0);
+    default_layout(DEPTH_LESS, 1, BLEND_ADD);
+    layout.depth_base = DEPTH_BASE + 26'h3000;
+    layout.color_base = COLOR_BASE + 26'h3000;
+    preset_depth(0, 0, 16, 64, '{24'h800000});
+    send_config(layout);
+    line_a = tile_line(layout.depth_base, int'(layout.depth_pitch_log2), 0, 0);
+
+    // Hold A's write-back whole in fabric_if and reset the core
+    u_link.announce($sformatf("%0s: line A written with 0x%06h and evicted by a miss on B", run, old_depth));
+    send_pair(LINE_A_QUAD_ROW, old_depth);
+    send_pair(LINE_B_QUAD_ROW, old_depth);
+    hold_until_write_offered(line_a);
+    expect_step(!u_l2.write_open, "the L2 took a beat of line A's write-back");
+    expect_step(fab_req_data[23:0] == old_depth, "line A's write-back does not carry its depth");
+    pulse_core_reset();
+    reset_end = $realtime;
+
+    // Queue new work behind H, then let the L2 take H alone
+    u_link.announce($sformatf("%0s: line A refilled behind the held write, 0x%06h writes it, flush", run, new_depth));
+    send_pair(LINE_A_QUAD_ROW, old_depth + 24'h040000);
+    send_pair(LINE_A_QUAD_ROW, new_depth);
+    beat.flush = 1;
+    send_config(beat);
+    wait_fabric(40);
+    expect_step(fab_req_valid && fab_req_write && fab_req_addr == line_a,
+                "line A's write-back no longer offered after the core reset");
+    while (!(u_l2.write_time.exists(line_a) && u_l2.write_time[line_a] > reset_end)) begin
+      release_one_beat();
+      give_up_after(waited, "write of line A");
+    end
+    $display("[%0.1f ns] %0s: the L2 took the held write of line A %0.1f ns after the core reset", $realtime, run,
+             u_l2.write_time[line_a] - reset_end);
+    expect_step(u_l2.write_data[line_a][23:0] == old_depth, "the held write of line A lost its depth");
+
+    // Hold back W and check that the flush waits for it
+    flushes = u_link.flushes_done;
+    hold_until_write_offered(line_a);
+    expect_step(fab_req_data[23:0] == new_depth, "the flush's write-back of line A does not carry its new depth");
+    wait_fabric(60);
+    #0.3;
+    if (u_link.flushes_done != flushes) begin
+      fail("result", "flush done while the L2 holds back the write-back of line A");
+    end
+    if (fabric) begin
+      release_one_beat();
+      expect_step(u_l2.write_open && u_l2.write_head.address == line_a,
+                  "the L2 did not take the first beat of line A's write-back");
+      $display("[%0.1f ns] %0s: the L2 holds the first beat of line A's write-back, fabric reset", $realtime, run);
+      pulse_fabric_reset();
+    end
+    u_l2.hold_ready = 0;
+    wait_idle();
+    accepted = u_l2.write_time[line_a];
+    $display("[%0.1f ns] %0s: the L2 took the write-back of line A at %0.1f ns, flush done at %0.1f ns", $realtime,
+             run, accepted, u_link.last_flush_done_time);
+    expect_step(u_link.flushes_done == flushes + 1, "no flush done after the write-back of line A");
+    if (u_link.last_flush_done_time < accepted || u_l2.write_data[line_a][23:0] != new_depth) begin
+      fail("result", "flush done before the L2 took the last beat of line A's new write-back");
+    end
+
+    // Read A back
+    u_link.announce($sformatf("%0s: line A read back, 0x%06h must fail", run, new_depth + 24'h040000));
+    send_pair(LINE_A_QUAD_ROW, new_depth + 24'h040000);
+    flush_and_compare($sformatf("the write held across a core reset%0s", fabric ? " and a fabric reset" : ""));
+  endtask
+
+  // Reset one domain alone with fills outstanding, at a given time before an edge
+  // of the other domain's clock. Even steps wait for reads held in the L2 and odd
+  // steps for the first beat of a response taken by the slice.
+  localparam int PHASE_STEPS = 12;
+
+  task automatic reset_at_phase(bit fabric, int step);
+    real before_edge [6] = '{0.01, 0.05, 0.2, 0.45, 0.7, 0.95};
+    real period = fabric ? core_period_ns : 1.25;
+    int beats = u_l2.first_response_beats;
+    int waited = 0;
+
+    send_strips(1, 8);
+    if (step % 2 == 0) begin
+      wait_reads_outstanding(3);
+    end else begin
+      while (u_l2.first_response_beats == beats) begin
+        wait_fabric(1);
+        give_up_after(waited, "response");
+      end
+    end
+    if (fabric) begin
+      @(posedge core_clk);
+    end else begin
+      @(posedge fabric_clk);
+    end
+    #(period - before_edge[step % 6]);
+    enter_phase($sformatf("%0s_reset: reset %0d of %0d, %0.2f ns before a %0s edge, %0d reads held in the L2",
+                          fabric ? "fabric" : "core", step + 1, PHASE_STEPS, before_edge[step % 6],
+                          fabric ? "core_clk" : "fabric_clk", u_l2.reads.size()));
+    if (fabric) begin
+      pulse_fabric_reset();
+    end else begin
+      pulse_core_reset();
+      send_strips(1, 4);
+    end
+  endtask
+
+  task automatic resets_at_phases(bit fabric);
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      reset_at_phase(fabric, step);
+    end
+    flush_and_compare($sformatf("the %0s resets at phases of the other clock", fabric ? "fabric" : "core"));
+  endtask
+
   task automatic test_spare();
     default_layout(DEPTH_LESS, 1, BLEND_ADD);
     preset_depth(0, 0, 16, 4 * BYPASS_TILE_ROWS, '{24'h800000});
@@ -1400,6 +1905,7 @@ module rop_slice_tb;
     spare_shared_entry(1);
     spare_write_back_count(0, 24'h700000, 24'h600000);
     spare_write_back_count(1, 24'h580000, 24'h500000);
+    spare_pinned_entry();
 
     // Send mixed traffic
     u_link.announce("spare: mixed traffic");
@@ -1417,7 +1923,7 @@ module rop_slice_tb;
   // Watchdog
   initial begin
     #(WATCHDOG_NS);
-    fail("watchdog", "run did not finish in time");
+    fail("watchdog", $sformatf("run did not finish in time, hung in phase \"%s\"", current_phase));
     end_run();
   end
 

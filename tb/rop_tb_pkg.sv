@@ -26,6 +26,14 @@ package rop_tb_pkg;
     end
   endfunction
 
+  // Phase that the run is in, named by the watchdog when a run hangs
+  string current_phase = "power-up";
+
+  function automatic void enter_phase(string name);
+    current_phase = name;
+    $display("[%0.1f ns] %s", $realtime, name);
+  endfunction
+
   // Outcome as seen on the result port, with the cycle its half-quad was taken
   // and the cycle it appeared in
   typedef struct {
