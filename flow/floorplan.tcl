@@ -25,14 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the core outline and round it to the row and track grid
-# Width steps of 0.432 um hold whole sites (0.054) and M5 tracks (0.048), and height steps of
-# 2.16 um hold whole rows (0.27) and M4 and M6 tracks.
-set width_step 0.432
-set height_step 2.16
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
-set core_width [expr {$width_step * round($core_height * $core_aspect / $width_step)}]
+# Take the outline fixed at RTL freeze
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f%% utilization, aspect %.3f)" \

@@ -9,8 +9,11 @@ set synth_period_ps 1000
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 1.5
+# The outline was fixed at RTL freeze from the frozen synthesis (13,387.5 um2 of cells and
+# 4,681.6 um2 of register files) at 52% utilization and 1.5:1, rounded to 0.432 um in x and
+# 2.16 um in y, which gives 52.7%.
+set core_width 226.800
+set core_height 151.200
 set core_margin 2.16
 set macro_halo 1.08
 set macro_master fakeregfile_64x64

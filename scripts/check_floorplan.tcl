@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set failures 0
 
+# Outline targets of the specification
+set core_utilization 0.52
+set core_aspect 1.5
+
 proc result {name ok detail} {
     puts [format "floorplan: %-28s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
     if {!$ok} {
