@@ -8,8 +8,10 @@ set_wire_rc -clock -layer M5
 
 # Reserve more of the lower layers for pin access
 # M2 and M3 carry the cell pins' escapes, so fewer of their tracks are offered to global routes.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
+# In the first full pass, M2 held 21,000 of the 34,800 markers after the first detailed
+# routing iteration (end-of-line keep-out and shorts) at an adjustment of 0.45.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$signal_layer_max 0.20
 
 # Route and stop on overflow
