@@ -6,9 +6,13 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 
 # Route and count the violations left
+# The router's iterations are bounded, because the first full pass left 34,791 markers after
+# the first of them (75 minutes at 8 threads) and needed as long again for the second. Markers
+# left after the last iteration are counted and listed.
+set droute_end_iter 6
 set violations $build/reports/route_drc.rpt
 detailed_route -output_drc $violations \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $droute_end_iter -verbose 1
 set handle [open $violations]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
