@@ -85,3 +85,14 @@ and every figure that involves the register files rests on their typical-only vi
      -
      - 123,595 after the tree
      - core 226.8 x 151.2
+   * - `007-first-full-pass <007-first-full-pass.rst>`_
+     - c98ba1c RTL (run 005 tree)
+     - detailed route, stopped in the second iteration
+     - -202.5 (global route)
+     - -5.65
+     -
+     - -50.8 (FF, global route, no repair)
+     - none
+     - 34,791 router markers after the first iteration
+     - 116,244 placed
+     - core 226.8 x 151.2
