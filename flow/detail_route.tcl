@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] timing.tcl]
 # The router's iterations are bounded, because the first full pass left 34,791 markers after
 # the first of them (75 minutes at 8 threads) and needed as long again for the second. Markers
 # left after the last iteration are counted and listed.
-set droute_end_iter 6
+set droute_end_iter 3
 set violations $build/reports/route_drc.rpt
 detailed_route -output_drc $violations \
     -droute_end_iter $droute_end_iter -verbose 1
