@@ -93,9 +93,10 @@ Scan
 ----
 
 The block has 20 scan chains, chains 0 to 15 on ``core_clk`` and 16 to 19 on
-``fabric_clk``, with about 1,100 flops each on average at the 22,246 flops of the
-first one-lane synthesis. No chain mixes clocks, so no lockup latch is needed
-between them. The reset synchronizers are not on any chain.
+``fabric_clk``. They are stitched by location after placement, 1,206 or 1,207 flops
+on each core chain and 866 or 867 on each fabric chain in the frozen design. No chain
+mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage. The two reset synchronizers (four flops) are not on any chain.
 
 =========  ===================================================================
 mode       setting
@@ -106,32 +107,32 @@ mode       setting
 =========  ===================================================================
 
 The clock gates inside the block are transparent while ``scan_en`` is 1. The
-chains are stitched in the next milestone. Until then ``scan_out`` is tied low, and
-the chain order is not yet fixed.
+RTL ties ``scan_out`` low and the flow connects each to its chain, so the netlist
+of the hand-off, not the RTL, gives the chain order.
 
 Hand-off views
 --------------
 
-``make handoff`` is planned to write the views below into ``build/rop_slice/handoff/``
-from the signed-off database.
+``make handoff`` writes the views below into ``build/rop_slice/handoff/`` from the
+final database. Each timing view and its parasitics are written in a session that
+loads only its own corner, and without a driving cell on the clock ports.
 
 ===============  ==========================  ===========================================
 view             file                        content
 ===============  ==========================  ===========================================
-layout           ``rop_slice.gds``           GDS of the block
+layout           ``rop_slice.gds``           GDS of the block, streamed with the
+                                             platform's layer map
 abstract         ``rop_slice.lef``           outline, pins, obstructions, supply pins
-timing, slow     ``rop_slice_slow.lib``      Liberty at SS, 0.63 V, 100 C
-timing, fast     ``rop_slice_fast.lib``      Liberty at FF, 0.77 V, 0 C
+timing, slow     ``rop_slice_ss.lib``        Liberty at SS, 0.63 V, 100 C
+timing, fast     ``rop_slice_ff.lib``        Liberty at FF, 0.77 V, 0 C
 netlist          ``rop_slice.v``             final gate-level netlist with scan
-parasitics       ``rop_slice.spef``          extracted parasitics of the final layout
-constraints      ``rop_slice_func.sdc``,     block constraints for each mode
-                 ``rop_slice_shift.sdc``
-pin order        ``rop_slice_pins.csv``      each pin with its edge, layer and position
+parasitics       ``rop_slice_ss.spef``,      extracted parasitics of the final layout
+                 ``rop_slice_ff.spef``
+constraints      ``rop_slice_func.sdc``,     block constraints for each mode, as read
+                 ``rop_slice_shift.sdc``     after the clock tree
+pin order        ``rop_slice.pins``          each pin with its edge, layer and position
 ===============  ==========================  ===========================================
 
-None of these views exists yet. They come from the full run of the next milestone,
-and until then the top has only the interface document, the pin edges above and the
-outline of the first placed run, 236.7 x 157.7 um of core at two lanes. The
-outline is fixed at RTL freeze, also the next milestone, from the one-lane netlist,
-so you should expect it to shrink a little (the specification derives about
-226.8 x 151.2 um from the one-lane synthesis).
+The outline is fixed: a core of 226.8 x 151.2 um inside a die of 231.12 x 155.52 um
+(35,943.8 um2). The block is not signed off, so the views of the current run are for
+floorplanning the top and must not be taken as final timing.

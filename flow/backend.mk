@@ -15,7 +15,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib final_report
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib final_report
 final_report: $(BUILD)/reports/final_summary_func.rpt $(BUILD)/reports/final_summary_shift.rpt
 backend: gds handoff
 
@@ -44,6 +44,10 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 
 $(BUILD)/stamps/handoff: $(BUILD)/final.odb flow/handoff.tcl $(STAGE_COMMON) FORCE
 	$(call stamp)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(DESIGN).lef: $(BUILD)/stamps/handoff
 	$(call run_stage,handoff,$(OPENROAD) flow/handoff.tcl)
