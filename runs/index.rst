@@ -96,3 +96,14 @@ and every figure that involves the register files rests on their typical-only vi
      - 34,791 router markers after the first iteration
      - 116,244 placed
      - core 226.8 x 151.2
+   * - `008-frozen-design <008-frozen-design.rst>`_
+     - 3fe37e6 RTL, 3f9ea0c outline
+     - global route (detailed route running)
+     - +0.2 (global route)
+     - 0
+     - met
+     - +8.3 (FF, global route)
+     - none
+     -
+     - 94,556 synthesized, 94,956 placed
+     - core 226.8 x 151.2

@@ -10,52 +10,58 @@ Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
 ![Placed slice](runs/003-placement.png)
 
-The slice is **not signed off**. The RTL, the testbench and the flow through
-placement are complete at full size. Scan stitching, clock trees, routing, GDS and
-hand-off are scripted and were tried, but have not yet run through, and the full
-sign-off run is the next milestone. The table gives every target against the latest
-measured figure, with the run that made it.
+The slice is **not signed off**. The RTL is frozen (commit 3fe37e6) and the outline
+is fixed from its synthesis. The frozen design has been taken through placement,
+scan stitching, clock trees and global routing with setup and hold met at the stage's
+parasitics (run 008); detailed routing, the GDS and the first full sign-off run are
+in progress. The table gives every target against the latest measured figure, with
+the run that made it.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +17.5 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
-| fabric clock | 800 MHz, asynchronous | WNS +297.6 ps after placement, ideal clocks (estimate) | runs/003, c98ba1c |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +0.2 ps after global route and repair, global-route parasitics (estimate) | runs/008, 3f9ea0c |
+| fabric clock | 800 MHz, asynchronous | met after global route (estimate) | runs/008, 3f9ea0c |
 | setup and hold uncertainty | 30 ps core, 25 ps fabric, 8 ps hold | in the constraints of both modes | constraints/ |
-| hold | no negative slack at FF | -54.4 ps after the clock tree and hold repair, with a clock buffer of its own for each register file (was -86.4 ps); about 15,500 hold buffers (estimate) | runs/005, runs/006 |
-| modes | functional and scan shift | both constrained; shift not yet timed on a routed layout | |
-| port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; early sign-off `sdc` | runs/003 |
-| sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 069be95 |
-| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles at the early point (`bench_max_depth_hit_cycles`); the late point uses the same 3-stage pipeline, and at the ports its outcome comes 17 cycles after the link transfer on a texture hit (`depth_hit_late_cycles`, 94 in the texture run, whose probe misses the texture cache) | `make test`, 069be95 |
-| outline | about 1.5:1, 52% starting utilization | core 226.8 x 151.2 um, 1.50:1, 52.7% | runs/003 |
-| signal and supply layers | signals M1 to M7, power M8 and M9 | global route on M1 to M7 without overflow; not yet detail-routed | runs/006 |
-| static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured | next milestone |
-| Vt mix | SLVT at most 32% of cells | 0% after placement | runs/003 |
+| hold | no negative slack at FF | +8.3 ps after global route and repair, 11,541 hold cells after the tree (estimate) | runs/008 |
+| modes | functional and scan shift | both constrained; shift hold repaired after the tree; not yet timed on a routed layout | runs/008 |
+| port budgets | 400 ps link, 625 ps fabric, 565/500 ps pass-through | in the constraints from the mean clock arrival; port registers within 23.1 ps of the mean after the tree | runs/008 |
+| sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 3fe37e6 |
+| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles (`bench_max_depth_hit_cycles`); at the ports a late-point hit on a texture hit comes 17 cycles after the link transfer (`depth_hit_late_cycles`) | `make test`, 3fe37e6 |
+| outline | about 1.5:1, 52% starting utilization, fixed at RTL freeze | core 226.8 x 151.2 um, die 231.12 x 155.52 um, 52.7%, 1.50:1 | runs/008, 3f9ea0c |
+| signal and supply layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow, no antenna violation; supply mesh on M8 and M9 | runs/008 |
+| static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured; grid drawn to the specification's pitches, fed at the assumed bump array | runs/008 |
+| Vt mix | SLVT at most 32% of cells | 0% after placement | runs/008 |
 | withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
-| sign-off | SIGNOFF PASS | lock, design, bench, goals, coverage and mutants pass; the early run on the placed database passes; the rest not yet run | `make test`, `make early` |
+| sign-off | SIGNOFF PASS | lock, design, bench, goals, coverage and mutants pass; the early run on the placed database passes; the full run is in progress | `make test`, `make early` |
 
-Placed figures use estimated wire parasitics and the typical-only view of the register
-files, so they are estimates. The design synthesizes to about 95,000 cells against the
-plan's 50,000, and `LANES` is 1 (runs/001).
+Placed and routed figures use estimated or global-route parasitics and the
+typical-only view of the register files, so they are estimates. The design
+synthesizes to 94,556 cells against the plan's 50,000, and `LANES` is 1 (runs/001).
 
 ## Use
 
 You need the machine's EDA image: `signoff` (the project's sign-off command), Yosys
-with `read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform in `$FLOW_HOME`.
-`make model` also needs Debian's `rumur`.
+with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
+platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design description, all twelve testbench runs with their goals, coverage and mutants through `signoff` (about 5 minutes) |
+| `make test` | the test command: lock, design description, all twelve testbench runs with their goals, coverage and mutants through `signoff` (about 8 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/rop_slice/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-withdrawn check-floorplan` | the project's own placed-design checks |
-| `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 5 minutes) |
-| `make gds`, `make handoff`, `make check-backend` | scan stitching, clock trees, routing, fill, GDS, hand-off views and the back-end checks; written and tried, run through global routing only (runs/004, runs/006) |
+| `make check-withdrawn check-floorplan check-chains check-reset-x` | the project's own checks on the netlist, the placed database, the scan chains and the RTL |
+| `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 6 minutes) |
+| `make route gds handoff` | scan stitching, clock trees, routing, fill, GDS and the hand-off views |
+| `make check-backend` | the project's own checks on the routed design: scan shift, reset, Vt mix, withdrawn shape |
+| `make bump-sources` | writes the supply feed points of the assumed bump array into `signoff/power_sources.toml` |
 
 `build/` is best a link to a folder under `/var/cache`. CI (`.ci/run`) runs `make test`,
 the flow through placement, the early sign-off and the project checks. A dry run of it
-in a fresh clone with an empty HOME passed in 47 minutes, 25 of them in global placement,
+in a fresh clone with an empty HOME took 47 minutes, 25 of them in global placement,
 which is over the 20-minute aim.
+
+The slice is one flat level, so the flat timing script that a hierarchy needs does
+not apply, and sign-off's own timing of the flat layout stands for it.
 
 ## Documents
 
@@ -64,16 +70,19 @@ integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `
 
 ## Open items
 
-- Clock trees, routing, fill, GDS, hand-off views and the full sign-off in both modes.
-- Scan chains are swapped in but not yet stitched, and the scan shift simulation has
-  not run on a final netlist.
+- Detailed routing, fill, GDS, hand-off views and the full sign-off in both modes of
+  the frozen design (run 008 in progress). The router is bounded at three iterations
+  for this pass, so markers will be left.
 - Two mutants survive `signoff`'s draw, within its bars (28 of 30 and 20 of 20
   caught): an inverted clock on the clock gate of texture tag entry 9, under which no
   port transfer differed in any traffic tried, and a stale-history check in blend that
   no traffic reaches, because a fill of an entry comes long after its history entries
   have left.
+- Most hold cells after the tree (about 4,900 endpoints) serve scan hops between
+  registers behind different clock gates; stitching each chain by clock gate would
+  save most of them.
 - The depth and color caches repeat their line-state and pin logic; one shared module
   could serve both.
-- The power grid in the flow does not yet match the specification's strap pitches,
-  so the IR-drop estimate does not apply to it.
-- The slice is one flat level, so flat timing across a hierarchy does not apply.
+- The testbench sees the second-review checks only at the ports: the third request
+  that a late synchronizer allows after a core reset is never exercised, and the
+  write-back-only window is checked only for packets taken from a quiet slice.
