@@ -26,6 +26,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Link bits that no beat kind reads
+[[allow]]
+what = "unread_input"
+names = ["frag_data[210]", "frag_data[211]", "frag_data[212]", "frag_data[213]", "frag_data[214]", "frag_data[215]", "frag_data[216]", "frag_data[217]", "frag_data[218]", "frag_data[219]", "frag_data[220]", "frag_data[221]", "frag_data[222]", "frag_data[223]", "frag_data[224]", "frag_data[225]", "frag_data[226]", "frag_data[227]", "frag_data[230]"]
+reason = "bits 227:210 are reserved in both beat kinds, and span_start (bit 230) is informational because the prediction bit is kept from span to span"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
