@@ -6,10 +6,11 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 
 # Route and count the violations left
-# The router's iterations are bounded, because the first full pass left 34,791 markers after
-# the first of them (75 minutes at 8 threads) and needed as long again for the second. Markers
-# left after the last iteration are counted and listed.
-set droute_end_iter 3
+# The router's iterations are bounded for the first full pass of the frozen design. Its
+# first iteration took 45 minutes at 14 threads and left 29,495 markers, and the second
+# ran at 58 minutes and 40 GB, so three would not have left time for the sign-off run.
+# Markers left are counted and listed.
+set droute_end_iter 1
 set violations $build/reports/route_drc.rpt
 detailed_route -output_drc $violations \
     -droute_end_iter $droute_end_iter -verbose 1
