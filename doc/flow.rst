@@ -49,6 +49,27 @@ at another folder with ``BUILD=build/NAME`` and at another design description wi
    * - placed timing
      - ``report.tcl``
      - ``reports/placed_timing.rpt``, ``reports/placed_summary.rpt``
+   * - scan stitching
+     - ``scan_stitch.tcl``
+     - ``scan_stitch.odb``, ``reports/scan_chains.rpt``
+   * - clock trees
+     - ``cts.tcl``
+     - ``cts.odb``
+   * - global routing
+     - ``global_route.tcl``
+     - ``global_route.odb``
+   * - detailed routing and fill
+     - ``detail_route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``reports/route_drc.rpt``
+   * - GDS
+     - ``gds.py``
+     - ``final.gds``
+   * - hand-off views
+     - ``handoff.tcl``, ``timing_model.tcl``, ``final_report.tcl``
+     - ``handoff/`` (see the integration notes)
+
+``make route`` runs the back end through detailed routing, and ``make gds`` and ``make handoff``
+follow it.
 
 The technology set-up lists the register files that the kit ships and removes the withdrawn
 ``fakeregfile_128x64`` from the lists, so no later stage can read it. The flavours are LVT, RVT and
@@ -58,10 +79,12 @@ has no scan twin. Later stages may use all three flavours.
 Floorplan
 ---------
 
-The core area is the synthesized cell area plus the 20 macros, divided by the utilization of 52%.
-Its height is the square root of the area over the aspect ratio of 1.5, rounded to 2.16 um (eight
-rows), and its width is 1.5 times the height, rounded to 0.432 um (whole sites and M5 tracks). The
-floorplan script prints both.
+The core outline was fixed at RTL freeze and is set in ``flow/settings.tcl``: 226.8 x 151.2 um,
+with a margin of 2.16 um to the die on each side. It was derived from the frozen synthesis, whose
+cell area plus the 20 macros, divided by the utilization of 52%, gives the core area. Its height is
+the square root of that area over the aspect ratio of 1.5, rounded to 2.16 um (eight rows), and its
+width is 1.5 times the height, rounded to 0.432 um (whole sites and M5 tracks). The floorplan
+script prints the utilization that the current netlist reaches in that outline.
 
 The banks are placed by query, in four groups from west to east:
 
@@ -111,6 +134,27 @@ Scan
 Every ``DFFHQN`` flop is replaced by the ``SDFH`` of the same size and flavour, with ``SE`` on
 ``scan_en``. Until the chains are stitched, each ``SI`` reads its own flop's output. The reset
 synchronizers (``DFFASRHQN``) have no scan twin and stay out of the chains.
+
+Clock trees and routing
+-----------------------
+
+The chains are stitched by location after placement, 16 on ``core_clk`` and 4 on ``fabric_clk``,
+and no chain ends on a synchronizer's first stage. The tree builder uses ``BUFx12`` with clock
+wires estimated on M5. The register files are taken off their clock nets before the trees are
+built, because the builder would clock them on a tree of their own well ahead of the flops, and
+each then gets a buffer of its own, fed from the tree level that clocks it about 10 ps ahead of
+the flops that drive its inputs (each input holds for 50 ps). Gated trees that arrive 9 ps or more
+before the free registers of their clock get one buffer at the gate's output, and flops whose
+clock slew exceeds 60 ps at TT get a buffer of their own. The constraints are then read again, so
+that the port budgets count from the mean arrival of the built tree, setup is repaired, and hold
+is repaired in both modes with a margin of 10 ps, with the HB delay cells that the dont-use list
+otherwise bars.
+
+Global routing keeps 60% of M2 and 45% of M3 for pin access and 20% of the layers above, and stops
+on overflow. Antennas are repaired, and setup and hold are repaired again with global-route
+parasitics. The detailed router is bounded in iterations for the first full pass, because one
+iteration takes about 45 minutes at 14 threads and 35 to 40 GB; the markers left are counted in
+``reports/route_drc.rpt``. Fill cells take every free site after routing.
 
 Constraints
 -----------
