@@ -152,9 +152,9 @@ otherwise bars.
 
 Global routing keeps 60% of M2 and 45% of M3 for pin access and 20% of the layers above, and stops
 on overflow. Antennas are repaired, and setup and hold are repaired again with global-route
-parasitics. The detailed router is bounded in iterations for the first full pass, because one
-iteration takes about 45 minutes at 14 threads and 35 to 40 GB; the markers left are counted in
-``reports/route_drc.rpt``. Fill cells take every free site after routing.
+parasitics. The detailed router runs up to its default of 64 iterations. One iteration takes 45 to
+55 minutes at 14 threads and 35 to 40 GB on the frozen design, so ``DROUTE_END_ITER`` can bound a
+trial; the markers left are counted in ``reports/route_drc.rpt``. Fill cells take every free site after routing.
 
 Constraints
 -----------

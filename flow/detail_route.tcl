@@ -6,11 +6,12 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 
 # Route and count the violations left
-# The router's iterations are bounded for the first full pass of the frozen design. Its
-# first iteration took 45 minutes at 14 threads and left 29,495 markers, and the second
-# ran at 58 minutes and 40 GB, so three would not have left time for the sign-off run.
-# Markers left are counted and listed.
-set droute_end_iter 1
+# Let a trial bound the router's iterations
+# On the frozen design the first iteration took 45 minutes at 14 threads and left 29,495
+# markers, and the second ran at about 55 minutes and 40 GB. DROUTE_END_ITER bounds the
+# iterations of a run that must end sooner. With 1 the router went on to a second iteration, so
+# the count starts at 0. Markers left are counted.
+set droute_end_iter [expr {[info exists env(DROUTE_END_ITER)] ? $env(DROUTE_END_ITER) : 64}]
 set violations $build/reports/route_drc.rpt
 detailed_route -output_drc $violations \
     -droute_end_iter $droute_end_iter -verbose 1
