@@ -1,5 +1,5 @@
-008 Frozen design through global routing
-========================================
+008 Frozen design, stopped in detailed routing
+==============================================
 
 The flow ran on the frozen RTL (commit 3fe37e6) with the outline fixed at commit
 3f9ea0c, the supply mesh drawn to the specification's pitches and the back-end changes
@@ -73,6 +73,33 @@ found no antenna violation. Setup repair with global-route parasitics started fr
      - none, none
      - none, none
 
+Detailed route
+--------------
+
+The router ran at 14 threads. A first attempt, bounded at three iterations, finished
+pin access in about 8 minutes and its first iteration in 45 minutes at 33.8 GB, with
+29,495 markers (34,791 in run 007, before the new M2 and M3 adjustments)::
+
+    Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl       0      0      0      0    403      0    241      0     32      0     39      0
+    EOL             0    944      0    124      0    124      0     22      0     24      0      1
+    Metal Spacing  73    474      0    831      0    638      0    145      0    179      0     11
+    Recheck        12   6619      0   4388      0   1182      0    207      0     71      0     26
+    Short           0   1304     33    353     24    604     38    204      2     88     14     27
+    eolKeepOut      0   8610      0    533      0    694      0     94      0     46      0     17
+
+Its second iteration had 21,160 markers at half way after 29 minutes, at 40 GB, and was
+stopped so that one iteration would leave time for the sign-off run. The rerun, bounded
+at one iteration, repeated the first iteration exactly (29,495 markers) and then went on
+to a second one, which had reached half way (21,160 markers, 40 GB) when the run was
+stopped for this landing. No routed database, GDS, hand-off view or sign-off result came from this
+run.
+
+M2 holds 18,000 of the markers, mostly end-of-line keep-out, rechecks and shorts at the
+cells' pins. The router needs more iterations than the session left, at about 50 minutes
+each; the next run routes to convergence from this global route, and the hold cells that
+the scan hops need (about 4,900 endpoints in run 005) are the first thing to remove from
+the crowded rows, by stitching each chain by clock gate.
+
 The figures rest on placement or global-route parasitics and on the typical-only
-register-file view, so they are estimates. Detailed routing, fill, GDS, hand-off views,
-extracted timing and the full sign-off run follow in this run's next stages.
+register-file view, so they are estimates.

@@ -98,12 +98,12 @@ and every figure that involves the register files rests on their typical-only vi
      - core 226.8 x 151.2
    * - `008-frozen-design <008-frozen-design.rst>`_
      - 3fe37e6 RTL, 3f9ea0c outline
-     - global route (detailed route running)
+     - detailed route, stopped in the second iteration
      - +0.2 (global route)
      - 0
      - met
      - +8.3 (FF, global route)
      - none
-     -
+     - 29,495 router markers after the first iteration
      - 94,556 synthesized, 94,956 placed
      - core 226.8 x 151.2

@@ -13,9 +13,10 @@ Yosys and OpenROAD Tcl, one script per stage, driven by make.
 The slice is **not signed off**. The RTL is frozen (commit 3fe37e6) and the outline
 is fixed from its synthesis. The frozen design has been taken through placement,
 scan stitching, clock trees and global routing with setup and hold met at the stage's
-parasitics (run 008); detailed routing, the GDS and the first full sign-off run are
-in progress. The table gives every target against the latest measured figure, with
-the run that made it.
+parasitics (run 008). Detailed routing left 29,495 markers after its first iteration
+and was stopped in its second, so there is no routed GDS yet and the full sign-off
+run has not been made. The table gives every target against the latest measured
+figure, with the run that made it.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -28,11 +29,11 @@ the run that made it.
 | sustained throughput | at least 75% of peak | 80% (one lane, misses included) | `make test`, 3fe37e6 |
 | depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles (`bench_max_depth_hit_cycles`); at the ports a late-point hit on a texture hit comes 17 cycles after the link transfer (`depth_hit_late_cycles`) | `make test`, 3fe37e6 |
 | outline | about 1.5:1, 52% starting utilization, fixed at RTL freeze | core 226.8 x 151.2 um, die 231.12 x 155.52 um, 52.7%, 1.50:1 | runs/008, 3f9ea0c |
-| signal and supply layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow, no antenna violation; supply mesh on M8 and M9 | runs/008 |
+| signal and supply layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7 without overflow, no antenna violation; detailed routing not converged (29,495 markers after its first iteration); supply mesh on M8 and M9 | runs/008 |
 | static IR drop | 2.5% per rail, each SRAM at 1.5 mW (estimate) | not yet measured; grid drawn to the specification's pitches, fed at the assumed bump array | runs/008 |
 | Vt mix | SLVT at most 32% of cells | 0% after placement | runs/008 |
 | withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the placed database | `make check-withdrawn` |
-| sign-off | SIGNOFF PASS | lock, design, bench, goals, coverage and mutants pass; the early run on the placed database passes; the full run is in progress | `make test`, `make early` |
+| sign-off | SIGNOFF PASS | lock, design, bench, goals, coverage and mutants pass; the early run on the placed database passes; the full run waits for a routed GDS | `make test`, `make early` |
 
 Placed and routed figures use estimated or global-route parasitics and the
 typical-only view of the register files, so they are estimates. The design
@@ -51,7 +52,7 @@ platform in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-withdrawn check-floorplan check-chains check-reset-x` | the project's own checks on the netlist, the placed database, the scan chains and the RTL |
 | `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 6 minutes) |
-| `make route gds handoff` | scan stitching, clock trees, routing, fill, GDS and the hand-off views |
+| `make route gds handoff` | scan stitching, clock trees, routing, fill, GDS and the hand-off views (`DROUTE_END_ITER` bounds the router for a trial) |
 | `make check-backend` | the project's own checks on the routed design: scan shift, reset, Vt mix, withdrawn shape |
 | `make bump-sources` | writes the supply feed points of the assumed bump array into `signoff/power_sources.toml` |
 
@@ -70,9 +71,10 @@ integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `
 
 ## Open items
 
-- Detailed routing, fill, GDS, hand-off views and the full sign-off in both modes of
-  the frozen design (run 008 in progress). The router is bounded at three iterations
-  for this pass, so markers will be left.
+- Detailed routing of the frozen design to convergence (each iteration takes about 50
+  minutes at 14 threads and 40 GB), then fill, GDS, hand-off views, the scan shift and
+  reset simulations on the final netlist, and the full sign-off run in both modes.
+  Nothing has yet been judged by `signoff` on a routed layout.
 - Two mutants survive `signoff`'s draw, within its bars (28 of 30 and 20 of 20
   caught): an inverted clock on the clock gate of texture tag entry 9, under which no
   port transfer differed in any traffic tried, and a stale-history check in blend that
