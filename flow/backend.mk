@@ -23,11 +23,14 @@ $(eval $(call openroad_stage,scan_stitch,$(BUILD)/detail_place.odb))
 $(eval $(call openroad_stage,cts,$(BUILD)/scan_stitch.odb))
 $(eval $(call openroad_stage,global_route,$(BUILD)/cts.odb))
 
+# The router takes 45 to 55 minutes an iteration on this design, far over the stage time-out
+ROUTE_TIMEOUT ?= 43200
+
 $(BUILD)/stamps/detail_route: $(BUILD)/global_route.odb flow/detail_route.tcl $(STAGE_COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/detail_route
-	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,detail_route,timeout $(ROUTE_TIMEOUT) openroad -no_init -exit -threads $(THREADS) flow/detail_route.tcl)
 	@echo "flow: $$(grep -o '[0-9]* violations left' $(BUILD)/logs/detail_route.log)"
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
