@@ -120,13 +120,22 @@ include flow/handoff.mk
 OWN_CHECKS := check-chains check-scan check-reset-x check-reset-x-netlist check-vt check-withdrawn-gds check-floorplan check-cts-skew check-views
 SIGNOFF_ARGS ?=
 
+# The own scripts run beside sign-off, since none of them reads what it writes; the view
+# check compares against sign-off's report, so it runs after it. Sign-off's output goes to
+# a log of its own, shown when it ends, so that the two do not interleave.
+SIGNOFF_LOG := $(BUILD)/logs/signoff.log
+
 .PHONY: signoff
 signoff: $(BUILD)/final.gds signoff/power_sources.toml handoff
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="signoff"; \
-	for check in $(OWN_CHECKS); do \
+	@failed=""; mkdir -p $(dir $(SIGNOFF_LOG)); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	for check in $(filter-out check-views,$(OWN_CHECKS)); do \
 		echo "signoff: make $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	wait $$signoff_pid || failed="signoff$$failed"; \
+	echo "signoff: output of signoff run ($(SIGNOFF_LOG))"; cat $(SIGNOFF_LOG); \
+	echo "signoff: make check-views"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in $$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
