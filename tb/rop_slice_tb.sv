@@ -774,6 +774,90 @@ module rop_slice_tb;
     texture_shared_entry();
   endtask
 
+  // Placement of the fill-between-writes case. Tile (1, 2) is color entry 6 and
+  // tiles (0, 2) and (0, 6) share color entry 2, which differs from 6 in bit 2
+  // alone. All three tiles have depth entries of their own and lie outside the
+  // pixels of the other hazard cases.
+  localparam int FILL_CASE_QUAD_X = 2;
+  localparam int FILL_CASE_QUAD_Y = 4;
+  localparam int FILL_CASE_OTHER_QUAD_Y [2] = '{4, 12};
+  localparam int FILL_CASE_ROUNDS = 8;
+  localparam int FILL_CASE_AHEAD = 3;
+  localparam int FILL_CASE_BEHIND = 12;
+
+  // Color fill landing between two writes of the same pixel. Half-quads on one
+  // word of tile (1, 2) arrive every 3 cycles, so blend writes pixel 0, then
+  // pixel 1, then idles a cycle, and each pixel's read is sent in the cycle in
+  // which its previous write lands, which history1 must cover. Each round puts
+  // one half-quad without coverage on the other line of color entry 2 into the
+  // stream. It writes nothing but its color fill still lands, and a fill beat
+  // takes the bank write port in the idle cycle right after a write of entry 6.
+  // Each write adds 1 to every channel, so a lost forward leaves a pixel one
+  // short in the final compare.
+  task automatic hazards_fill_between_writes();
+    texture_desc_t texture = make_texture(4, 2, 2, 1, 1);
+    line_addr_t written_line = tile_line(layout.color_base, int'(layout.color_pitch_log2), FILL_CASE_QUAD_X / 2,
+                                         FILL_CASE_QUAD_Y / 2);
+    line_addr_t other_lines [2];
+    fragment_t adding = link_beats::make_fragment(24'h0, 16'h0010, 16'h0010, 32'h0101_0101);
+    config_beat_t beat = '0;
+    int fills = 0;
+
+    // Preset the depth lines, the written line at zero and a white texture
+    preset_depth(0, 2 * FILL_CASE_QUAD_Y, 2 * FILL_CASE_QUAD_X + 2, 2, '{24'h800000});
+    for (int n = 0; n < 2; n++) begin
+      preset_depth(0, 2 * FILL_CASE_OTHER_QUAD_Y[n], 2, 2, '{24'h800000});
+    end
+    l2_memory.write_line(written_line, '0);
+    reference_memory.write_line(written_line, '0);
+    preset_texture(texture, 32'hFFFF_FFFF, 0);
+    beat.set_texture = 4'b1000;
+    beat.texture[3] = texture;
+    send_config(beat);
+    send_depth(DEPTH_ALWAYS, 0);
+    send_blend(BLEND_ADD);
+    for (int n = 0; n < 2; n++) begin
+      other_lines[n] = tile_line(layout.color_base, int'(layout.color_pitch_log2), 0, FILL_CASE_OTHER_QUAD_Y[n] / 2);
+    end
+
+    // Warm the depth lines and the written line
+    u_link.announce("hazards: fill between writes, warming the lines");
+    for (int n = 0; n < 2; n++) begin
+      send_quad(0, FILL_CASE_OTHER_QUAD_Y[n], 0, 2'b00, 0, 3, adding, adding);
+    end
+    send_quad(FILL_CASE_QUAD_X, FILL_CASE_QUAD_Y, 0, 2'b11, 0, 3, adding, adding);
+    wait_idle();
+
+    // Send the rounds
+    u_l2.request_log.delete();
+    u_l2.keep_log = 1;
+    for (int round = 0; round < FILL_CASE_ROUNDS; round++) begin
+      int other = round % 2;
+      u_link.announce($sformatf("hazards: fill between writes, round %0d, line 0x%07h into color entry 2 under writes of entry 6",
+                                round, other_lines[other]));
+      for (int n = 0; n < FILL_CASE_AHEAD + FILL_CASE_BEHIND; n++) begin
+        if (n == FILL_CASE_AHEAD) begin
+          send_quad(0, FILL_CASE_OTHER_QUAD_Y[other], 0, 2'b00, 0, 3, adding, adding, 2);
+        end
+        send_quad(FILL_CASE_QUAD_X, FILL_CASE_QUAD_Y, 0, 2'b11, 0, 3, adding, adding, 2);
+      end
+      wait_idle();
+    end
+    u_l2.keep_log = 0;
+
+    // Check that every round filled entry 2, then compare
+    foreach (u_l2.request_log[n]) begin
+      if (!u_l2.request_log[n].write && u_l2.request_log[n].id == ID_COLOR &&
+          (u_l2.request_log[n].address == other_lines[0] || u_l2.request_log[n].address == other_lines[1])) begin
+        fills++;
+      end
+    end
+    $display("[%0.1f ns] hazards: fill between writes, %0d fills of color entry 2 in %0d rounds", $realtime, fills,
+             FILL_CASE_ROUNDS);
+    expect_step(fills == FILL_CASE_ROUNDS, "a round of the fill between writes did not fill color entry 2");
+    flush_and_compare("the fill between writes");
+  endtask
+
   task automatic test_hazards();
     int depth_funcs [3] = '{DEPTH_LESS, DEPTH_LEQUAL, DEPTH_GEQUAL};
     int blend_modes [3] = '{BLEND_ADD, BLEND_ALPHA, BLEND_MULTIPLY};
@@ -808,6 +892,8 @@ module rop_slice_tb;
         end
       end
     end
+
+    hazards_fill_between_writes();
   endtask
 
   task automatic test_predict();
