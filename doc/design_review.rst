@@ -150,12 +150,14 @@ plan found the six cases of the second table.
 The runs ``test=depth``, ``test=blend``, ``test=hazards`` and ``test=backpressure``
 cover the arithmetic and stalls on every port. ``test=hazards`` spaces same-pixel
 half-quads one to three cycles apart on the link, which the two-cycle check stretches
-at the compare. ``test=spare`` carries each counterexample that a model found, as a
-named phase that fails when its sequence is not reached: same-pixel pairs that reach
-the compare 1, 2 and 3 cycles apart at both test points (queued behind a half-quad
-that waits for its fill), back-to-back misses on one depth entry, a miss on an entry
-whose pin is still pending, and a write-back finished after a core reset followed by a
-fabric reset before the next write-back is accepted.
+at the compare. It also lands color fills of another entry in blend's idle write
+cycles, while the history holds a write that the next read of the same pixel, three
+cycles later, did not see. ``test=spare`` carries each counterexample that a model
+found, as a named phase that fails when its sequence is not reached: same-pixel pairs
+that reach the compare 1, 2 and 3 cycles apart at both test points (queued behind a
+half-quad that waits for its fill), back-to-back misses on one depth entry, a miss on
+an entry whose pin is still pending, and a write-back finished after a core reset
+followed by a fabric reset before the next write-back is accepted.
 
 Second review
 -------------

@@ -111,9 +111,12 @@ No sign-off check and no own script fails. Open are:
 - The hold margin at FF is +5.3 ps, inside the repair's 8 ps aim.
 - Detailed routing peaks at 45.6 GB at 14 threads on a 47 GB machine, and the repair's
   router at 47.8 GB, which needed a swap file as a guard.
-- Two mutants survive `signoff`'s draw, within its bars (28 of 30 and 20 of 20
-  caught): an inverted clock on the clock gate of texture tag entry 9, and a
-  stale-history check in blend that no traffic reaches.
+- One mutant survives `signoff`'s draw, within its bars (29 of 30 and 20 of 20
+  caught): an inverted clock on the clock gate of texture tag entry 9, which writes
+  the entry half a cycle early. No input reaches a difference. A tag is written in the
+  cycle after its request, and in that cycle the ports look up only the other lines of
+  the requesting step, which with one lane never share its entry. The stale-history
+  check in blend, which also survived before, is now caught by `test=hazards`.
 - The depth and color caches repeat their line-state and pin logic.
 - Testbench limits: RTL simulation cannot make a synchronizer go metastable, so the
   third read after a core reset is driven by the inputs a late resolution gives; the
