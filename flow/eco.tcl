@@ -49,6 +49,37 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
+# Remove a net's routed wires
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Return the net of a pin as the router names it, or NULL
+proc pin_net {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# Run the detailed router on the changed nets
+proc route_changed_nets {} {
+    upvar #0 violations violations
+    detailed_route -output_drc $violations -verbose 1
+}
+
 # Return each port register's clock pin that sits more than limit (ps) from its clock's mean at
 # SS or FF, with its signed offsets in ps
 proc off_port_registers {limit} {
@@ -224,13 +255,44 @@ if {$repair} {
             dict set rerouted $name 1
         }
     }
-    foreach name [dict keys $rerouted] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    set changed_nets [llength [dict keys $rerouted]]
+
+    # Route the signal nets of the new and resized cells' row neighbours again too
+    # The router stops with DRT-1231 when it rips up a routed net whose pin lost its access
+    # point to a cell placed beside it (texture_req_addr[1]'s scan enable in the first trial
+    # of run 014, 40 minutes into the round). A rerouted net gets new access points. Clock
+    # nets keep their wires, so that the tree's routed arrivals stay as repaired; the retry
+    # below covers them.
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend changed_cells $inst
         }
     }
-    puts "eco: [llength [dict keys $rerouted]] nets to route again"
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set reach [expr {[$block micronsToDbu 0.5]}]
+    foreach changed $changed_cells {
+        set box [$changed getBBox]
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x_min x_max inst
+            if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    dict set rerouted [$net getName] 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $rerouted] {
+        destroy_wire [$block findNet $name]
+    }
+    puts "eco: [llength [dict keys $rerouted]] nets to route again ($changed_nets changed, the rest beside [llength $changed_cells] new or resized cells)"
 
     # Route the changed nets
     # The incremental global router reports congestion where the routed design already fills the
@@ -238,7 +300,32 @@ if {$repair} {
     # routed nets and routes only the changed ones, so congestion is allowed here.
     global_route -end_incremental -allow_congestion
     set violations $build/reports/[file tail $output]_drc.rpt
-    detailed_route -output_drc $violations -verbose 1
+    set route_log $build/logs/[file tail $output]_route.log
+
+    # Route again, after DRT-1231, with the nets of the pins that lost their access points
+    # Each attempt routes from the wires that the last one left in the database.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -file $route_log route_changed_nets} message]} break
+        if {$message ne "DRT-1231" || $attempt == 3} {
+            error "eco: the router stopped with $message"
+        }
+        set handle [open $route_log]
+        set lost [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        set nets {}
+        foreach {line pin} $lost {
+            set net [pin_net $pin]
+            if {$net eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is on no net of the design"
+            }
+            destroy_wire $net
+            lappend nets [$net getName]
+        }
+        if {![llength $nets]} {
+            error "eco: the router stopped with DRT-1231 and named no pin"
+        }
+        puts "eco: routing again without the wires of [join $nets {, }]"
+    }
     set handle [open $violations]
     set markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
