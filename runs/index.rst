@@ -162,3 +162,14 @@ and every figure that involves the register files rests on their typical-only vi
      - 0 router violations; no deck rule beyond the stock blocks'
      - 105,641 routed
      - core 226.8 x 151.2
+   * - `014-clean-rebuild <014-clean-rebuild.rst>`_
+     - dd772d8, repair at 48d45c4
+     - make signoff from a fresh clone: detailed routing; the repair's router stopped with DRT-1231
+     - +22.0 (routed, before repair)
+     - 0
+     -
+     - -13.8 (FF, before repair)
+     - none
+     - 0 router violations after detailed routing
+     -
+     - core 226.8 x 151.2

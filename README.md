@@ -19,10 +19,12 @@ and every own script passes (runs/012). The RTL is frozen (commit 3fe37e6) and t
 outline is fixed from its synthesis. Run 010 (flow of commit 598edc9) took the frozen
 design through the redesigned power grid, the clock trees and routing; run 012 (flow of
 commit 8181c49) repaired that routed layout in two rounds, which closed the last misses
-of slack, clocks and electrical. `make signoff` was not run from a clean checkout (a
-clean rebuild takes about six hours); the stages were built at the commits that the run
+of slack, clocks and electrical. The stages were built at the commits that the run
 records name, and a clean rebuild of those commits would stitch the scan chains in another
-order and so give another layout (Open items). The table gives every target against the latest measured figure.
+order and so give another layout. `make signoff` from a clean checkout (runs/014) rebuilt
+the design to a routed layout with the stitching that now repeats, and then stopped in
+the repair, whose router failed with DRT-1231 (Open items). The table gives every target
+against the latest measured figure.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -95,12 +97,16 @@ integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `
 
 No sign-off check and no own script fails. Open are:
 
-- `make signoff` from a clean checkout has not been run (about six hours); run 012's
-  stages were built by `make` at the commits that runs/010 and runs/012 name. A clean
-  clone rebuilt synthesis and placement bit for bit, but the scan stitching of those
-  commits ordered flops by their memory addresses, so from the stitching on a clean
-  rebuild gives another layout than the signed one (runs/013). The stage now orders them
-  by name and repeats exactly; a layout from it has not been through sign-off.
+- `make signoff` from a clean checkout does not yet finish. In runs/014 a fresh clone
+  rebuilt the design to detailed routing in 2.3 hours of wall time (placement bit for bit equal to
+  run 010's, the stitching equal in two runs), but the first repair round's router
+  stopped with DRT-1231 (a pin without an access point, on a net that the round had
+  not touched), three times on two pins. The round now removes the wires of the named
+  nets and routes again, and also those of the new cells' row neighbours, which did not
+  prevent the error. A layout from the repeating stitch has not been through sign-off.
+- The committed hand-off views are run 012's, so a clean rebuild fails sign-off's
+  `rebuilt` check until its own views are committed; `SIGNOFF PASS` from a clean
+  checkout then needs a second rebuild at that commit.
 - The tree stage still buffers slow leaves without regard to port registers and leaves
   the scan chains' ends out of its early-leaf step; the routed repair mends both (one
   chain head, runs/012). A new pass from the tree should move that into the tree stage.
@@ -112,7 +118,7 @@ No sign-off check and no own script fails. Open are:
 - Detailed routing peaks at 45.6 GB at 14 threads on a 47 GB machine, and the repair's
   router at 47.8 GB, which needed a swap file as a guard.
 - One mutant survives `signoff`'s draw, within its bars (29 of 30 and 20 of 20
-  caught): an inverted clock on the clock gate of texture tag entry 9, which writes
+  caught by `signoff run --only lock,design,bench,coverage,mutants` at commit f04c2b2): an inverted clock on the clock gate of texture tag entry 9, which writes
   the entry half a cycle early. No input reaches a difference. A tag is written in the
   cycle after its request, and in that cycle the ports look up only the other lines of
   the requesting step, which with one lane never share its entry. The stale-history
