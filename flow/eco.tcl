@@ -257,56 +257,38 @@ if {$repair} {
     }
     set changed_nets [llength [dict keys $rerouted]]
 
-    # Route the signal nets of the new and resized cells' row neighbours again too
-    # The router stops with DRT-1231 when it rips up a routed net whose pin lost its access
-    # point to a cell placed beside it (texture_req_addr[1]'s scan enable in the first trial
-    # of run 014, 40 minutes into the round). A rerouted net gets new access points. Clock
-    # nets keep their wires, so that the tree's routed arrivals stay as repaired; the retry
-    # below covers them.
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            lappend changed_cells $inst
-        }
+    # Route every net again from its guides
+    # In run 014 the router stopped with DRT-1231 (a pin without access point) in its third
+    # iteration over the routed design, twice, each time on a pin of a net that the round had not
+    # touched (texture_req_addr[1]'s scan enable, then a write pointer's D pin), 40 minutes in,
+    # also with the wires of the new and resized cells' row neighbours removed. The first
+    # detailed route of the same design met no such pin. So every net's wires are removed, the
+    # clock nets' too, and the router routes the whole die again from the global router's guides,
+    # which the incremental global route below keeps for unchanged nets and renews for changed
+    # ones. It costs about as long as the first detailed route (72 minutes in run 014), against
+    # about 40 minutes for each attempt that stopped.
+    set all_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        destroy_wire $net
+        incr all_nets
     }
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set reach [expr {[$block micronsToDbu 0.5]}]
-    foreach changed $changed_cells {
-        set box [$changed getBBox]
-        foreach entry [dict get $rows [$box yMin]] {
-            lassign $entry x_min x_max inst
-            if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-                    dict set rerouted [$net getName] 1
-                }
-            }
-        }
-    }
-    foreach name [dict keys $rerouted] {
-        destroy_wire [$block findNet $name]
-    }
-    puts "eco: [llength [dict keys $rerouted]] nets to route again ($changed_nets changed, the rest beside [llength $changed_cells] new or resized cells)"
+    puts "eco: $changed_nets nets changed; the wires of all $all_nets signal and clock nets removed"
 
     # Route the changed nets
     # The incremental global router reports congestion where the routed design already fills the
-    # reduced lower layers (GRT-0116 in the trial on run 009). The detailed router keeps the
-    # routed nets and routes only the changed ones, so congestion is allowed here.
+    # reduced lower layers (GRT-0116 in the trial on run 009). It renews only the changed nets'
+    # guides, which the detailed router then follows, so congestion is allowed here.
     global_route -end_incremental -allow_congestion
     set violations $build/reports/[file tail $output]_drc.rpt
     set route_log $build/logs/[file tail $output]_route.log
 
     # Route again, after DRT-1231, with the nets of the pins that lost their access points
-    # Each attempt routes from the wires that the last one left in the database.
+    # Kept from the earlier rule: each attempt routes from the wires that the last one left in
+    # the database.
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {tee -file $route_log route_changed_nets} message]} break
-        if {$message ne "DRT-1231" || $attempt == 3} {
+        if {$message ne "DRT-1231" || $attempt == 2} {
             error "eco: the router stopped with $message"
         }
         set handle [open $route_log]
