@@ -40,7 +40,7 @@ $(BUILD)/route.spef: $(BUILD)/stamps/extract
 	$(call run_stage,extract,EXTRACT_ODB=$(BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 # Repair timing on the routed layout in two rounds
-# Each round repairs, routes the changed nets and extracts them again (flow/eco.tcl). The
+# Each round repairs, routes the whole die again and extracts it (flow/eco.tcl). The
 # second mends what the first one's routing moved, and changes nothing when the first left no
 # miss. The rounds have the router's time-out.
 $(BUILD)/stamps/eco_1: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/clock_repair.tcl flow/port_registers.tcl flow/gate_views.tcl $(STAGE_COMMON) FORCE
@@ -59,7 +59,18 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(call run_stage,eco,ECO_INPUT=$(BUILD)/eco_1 ECO_OUTPUT=$(BUILD)/eco timeout $(ROUTE_TIMEOUT) openroad -no_init -exit -threads $(THREADS) flow/eco.tcl)
 	@grep "^eco: " $(BUILD)/logs/eco.log | tail -4
 
-$(eval $(call openroad_stage,final,$(BUILD)/eco.odb))
+$(BUILD)/eco.spef: $(BUILD)/eco.odb ;
+
+# Give the drivers of the last slow pins a faster flavour of the same footprint
+# (flow/vt_repair.tcl): the wires stay, and the stage fails on any miss that is left.
+$(BUILD)/stamps/vt_repair: $(BUILD)/eco.odb $(BUILD)/eco.spef flow/vt_repair.tcl flow/gate_views.tcl $(STAGE_COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/vt_repair.odb: $(BUILD)/stamps/vt_repair
+	$(call run_stage,vt_repair,$(OPENROAD) flow/vt_repair.tcl)
+	@grep "^vt_repair: " $(BUILD)/logs/vt_repair.log
+
+$(eval $(call openroad_stage,final,$(BUILD)/vt_repair.odb))
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 

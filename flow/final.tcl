@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/eco.odb
+read_db $build/vt_repair.odb
 
 # Fill every free site and keep the taps
 # Only plain fillers are used, because the decap cells carry M1 shapes that can break spacing to
