@@ -68,6 +68,9 @@ at another folder with ``BUILD=build/NAME`` and at another design description wi
      - ``eco.tcl``
      - ``eco_1.odb``, ``eco_1.spef``, ``eco.odb``, ``eco.spef``, ``reports/eco_1_drc.rpt``,
        ``reports/eco_drc.rpt``
+   * - faster flavour for the last slow pins' drivers
+     - ``vt_repair.tcl``
+     - ``vt_repair.odb``
    * - fill and final views
      - ``final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``
@@ -196,16 +199,33 @@ repairs slew and capacitance with a 10% margin and setup with a 5 ps margin, and
 at 8 ps in both modes with the HB delay cells, freed for that step only. Port registers are those
 on the data ports' paths and the scan chains' first and last flops, which sign-off counts because
 the scan ports have functional budgets. A round legalizes the new cells with every routed cell
-locked, removes the wires of each net whose pins changed or whose cells were resized, and routes
-them again. The router still goes over the whole die (70 minutes at 14 threads for 250 nets) and
-moves wires that were not touched. A round writes its database before it extracts again for its
-last report, and the second round changes nothing when the first left no miss.
+locked, then removes the wires of every signal and clock net and routes the whole die again from
+the guides, which the incremental global route renews for the changed nets and keeps for the rest.
+Until commit 27f983d a round removed only the changed nets' wires; the router then went over the
+whole die anyway (70 minutes at 14 threads for 250 nets in run 012), and on run 015's layout it
+stopped with DRT-1231 (a pin without access point) on pins of nets that the round had not touched,
+three times on two pins (runs/014). Routing the whole die took 74 and 76 minutes of router time in
+run 015's two rounds, peaked at 47.3 GB, and ended with 0 markers. It moves every wire, so a round's
+slack after routing can differ from its repair's aim by more than before: in run 015 the first
+round repaired hold to +8.0 ps and read -8.6 ps on its new wires, and the second round +6.5 ps. A
+round writes its database before it extracts again for its last report, and the second round
+changes nothing when the first left no miss.
 
 A round times a net whose pins it changed with that net's old parasitics, which know nothing of
 the new pin. A clock buffer that a round puts at a slow clock pin therefore counts without the
 wire that now runs to it, and its flops are clocked later once that wire is routed: in the first
 round on run 010's layout one such buffer made a hold miss of -6.1 ps at FF, which the second
-round, reading the routed buffer, repaired. Fill cells of every flavour then take every free site.
+round, reading the routed buffer, repaired.
+
+The rounds' own slew repair can be undone by their new wires, and a third round would route the
+die again. So ``vt_repair.tcl`` reads the second round's database and parasitics, lists the pins
+over 97% of their slew limit at SS or FF from OpenSTA's own slew report, and gives each such pin's
+driver the next faster threshold voltage (RVT to LVT to SLVT). The kit's three flavours of a cell
+differ only in their implant shapes, so no wire moves and the parasitics stay valid. The stage fails
+when a pin stays over the aim or any setup, hold, slew or capacitance miss is left. In run 015 it
+swapped two cells (an OAI21x1 and a scan flop, both LVT to SLVT) behind 50 um and 38 um wires,
+whose pins had read 326.6 and 323.0 ps against 320 ps. Fill cells of every flavour then take every
+free site.
 
 Constraints
 -----------

@@ -173,3 +173,14 @@ and every figure that involves the register files rests on their typical-only vi
      - 0 router violations after detailed routing
      -
      - core 226.8 x 151.2
+   * - `015-rebuilt-layout <015-rebuilt-layout.rst>`_
+     - routing dd772d8, repair 27f983d, views and sign-off a339262
+     - repair rounds that route the whole die, faster flavour for two slow pins; SIGNOFF FAIL on rebuilt only (views still run 012's)
+     - +19.3 (sign-off, extracted)
+     - 0
+     - +87.8
+     - +6.5 (FF, both modes)
+     - none
+     - 0 router violations; no deck rule beyond the stock blocks'
+     - 105,853 routed
+     - core 226.8 x 151.2

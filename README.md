@@ -8,40 +8,41 @@ a 256-bit fabric port. A neighboring cluster's 256-bit export bus passes through
 on the fabric clock. The RTL is SystemVerilog, and the flow is the project's own
 Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-![Floorplan of the routed slice, cells coloured by unit](runs/012-layout.png)
+![Floorplan of the routed slice, cells coloured by unit](runs/015-layout.png)
 
-The picture shows run 012's routed layout: standard cells coloured by unit, the 20
+The picture shows run 015's routed layout: standard cells coloured by unit, the 20
 register files (texture T0 to T7, depth D0 to D7, color C0 to C3) in eight columns, and
 the M9 straps as thin lines.
 
-The slice is **signed off**: `make signoff` on run 012's layout gives `SIGNOFF PASS`,
-and every own script passes (runs/012). The RTL is frozen (commit 3fe37e6) and the
-outline is fixed from its synthesis. Run 010 (flow of commit 598edc9) took the frozen
-design through the redesigned power grid, the clock trees and routing; run 012 (flow of
-commit 8181c49) repaired that routed layout in two rounds, which closed the last misses
-of slack, clocks and electrical. The stages were built at the commits that the run
-records name, and a clean rebuild of those commits would stitch the scan chains in another
-order and so give another layout. `make signoff` from a clean checkout (runs/014) rebuilt
-the design to a routed layout with the stitching that now repeats, and then stopped in
-the repair, whose router failed with DRT-1231 (Open items). The table gives every target
-against the latest measured figure.
+The slice is **signed off**: release 1.2 (runs/016, `signoff run --release`) gives
+`SIGNOFF PASS` on run 015's layout, and `make signoff` on that layout passed every own
+script. The RTL is frozen (commit 3fe37e6) and the outline is fixed from its synthesis.
+Run 015's layout came from `make signoff` in a clone that was first made clean at commit
+dd772d8 and then brought to commit a339262, each time rebuilding only the stages whose
+inputs had changed in content: placement, stitching, clock trees and routing at dd772d8
+(runs/014), the two repair rounds, which now route the whole die, at 27f983d, and the new
+faster-flavour step for the last two slow pins, the views and sign-off at a339262
+(runs/015). That run failed only sign-off's `rebuilt` check, because the committed views
+were still run 012's; its views were then committed (3069c81) and the release run judged
+the same build. One `make signoff` from a clean checkout at one commit has not yet run
+(Open items). The table gives every target against the figures of runs 015 and 016.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +10.2 ps at SS (func), +195.7 ps at TT, +255.0 ps at FF | runs/012, 8181c49 |
-| fabric clock | 800 MHz, asynchronous | setup WNS +77.4 ps at SS | runs/012 |
-| hold | no negative slack at any corner, both modes | +5.3 ps at FF, +11.6 ps at TT, +15.8 ps at SS, in both modes | runs/012 |
-| clock slew and port skew | 60 ps at TT; port registers within sign-off's bars | clock slew 41.8 ps at TT; port registers within 29.9 ps of their clock's mean (50 ps for core_clk, 62.5 ps for fabric_clk) | runs/012 |
-| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.315 ns at SS against 0.32 ns; worst output 17.5 fF against 23.04 fF | runs/012 |
-| sustained throughput | at least 75% of peak | 80% (one lane, misses included) | runs/012 |
-| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles | runs/012 |
-| outline | about 1.5:1, 52% starting utilization, fixed at RTL freeze; die at most 35,944 um2 | core 226.8 x 151.2 um, die 231.12 x 155.52 um (35,943.8 um2), 52.9%, 1.50:1 | runs/012 |
-| signal and supply layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with no router violation, open or short; mesh on M8 and M9, both supply pins | runs/012 |
-| static IR drop | 2.5% per rail | VDD 1.46% (10.2 mV), VSS 1.30% (9.07 mV) at 176 mW (estimate: register-file power) | runs/012 |
-| DRC | no class beyond a stock block's | none (77 of 384 windows, as sign-off samples) | runs/012 |
-| Vt mix | SLVT at most 32% of cells | 0.3% (315 of 105,641 cells) | runs/012 |
-| withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the GDS | runs/012 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | runs/012, runs/signoff.csv |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS +19.3 ps at SS (func), +196.1 ps at TT, +256.8 ps at FF | runs/015, a339262 |
+| fabric clock | 800 MHz, asynchronous | setup WNS +87.8 ps at SS (the flow's final report on extracted parasitics) | runs/015 |
+| hold | no negative slack at any corner, both modes | +6.5 ps at FF, +12.0 ps at TT, +11.5 ps at SS, in both modes | runs/015 |
+| clock slew and port skew | 60 ps at TT; port registers within sign-off's bars | clock slew 43.9 ps at TT; port registers within 36.6 ps (core_clk, against 50 ps) and 27.5 ps (fabric_clk, against 62.5 ps) of their clock's mean | runs/015 |
+| slew and capacitance | Liberty's and the SDC's limits | worst slew 0.305 ns at SS against 0.32 ns; worst output 15.7 fF against 23.04 fF | runs/015 |
+| sustained throughput | at least 75% of peak | 80% (one lane, misses included) | runs/015 |
+| depth hit latency | at most 4 cycles from depth-unit entry | 3 cycles | runs/015 |
+| outline | about 1.5:1, 52% starting utilization, fixed at RTL freeze; die at most 35,944 um2 | core 226.8 x 151.2 um, die 231.12 x 155.52 um (35,943.8 um2), 52.9%, 1.50:1 | runs/015 |
+| signal and supply layers | signals M1 to M7, power M8 and M9 | routed on M2 to M7 with no router violation, open or short; mesh on M8 and M9, both supply pins | runs/015 |
+| static IR drop | 2.5% per rail | VDD 1.34% (9.36 mV), VSS 1.31% (9.17 mV) at 176 mW (estimate: register-file power) | runs/015 |
+| DRC | no class beyond a stock block's | none (77 of 384 windows, as sign-off samples) | runs/015 |
+| Vt mix | SLVT at most 32% of cells | 0.3% (366 of 105,853 cells) | runs/015 |
+| withdrawn SRAM shape | no `fakeregfile_128x64` | none in the netlist or the GDS | runs/015 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/016 (release run, 3069c81) |
 
 Figures that touch the register files rest on their typical-only view and are estimates.
 The register files count 7.0 mW each, together 78% of the slice's power, because the
@@ -62,7 +63,7 @@ Debian's `rumur`.
 | `make check-withdrawn check-floorplan` | the project's own checks on the netlist and the placed database |
 | `make model` | the Murphi models of the L2 protocol and the depth pipeline (outside CI, about 6 minutes) |
 | `make route` | scan stitching, clock trees, global and detailed routing (about 2.5 hours at 14 threads) |
-| `make gds` | extraction, two rounds of timing repair on the routed layout, fill, final views and GDS (about 2.3 hours) |
+| `make gds` | extraction, two rounds of timing repair on the routed layout (each routes the whole die again), a faster flavour for the drivers of the last slow pins, fill, final views and GDS (about 3 hours) |
 | `make handoff` | the hand-off views in `build/rop_slice/handoff/` (below) |
 | `make signoff` | rebuilds the level to GDS with the repair stage and the hand-off views, runs `signoff run signoff/rop_slice.toml` and every own script (chains, scan shift, reset X on RTL and netlist, Vt mix, withdrawn shape, floorplan, clock skew at port registers, hand-off views), and fails when any fails; `SIGNOFF_ARGS` passes options such as `--record` |
 
@@ -95,28 +96,31 @@ integration notes are in `doc/` (start at `doc/index.rst`). Run records are in `
 
 ## Open items
 
-No sign-off check and no own script fails. Open are:
+No sign-off check and no own script fails on run 015's layout. Open are:
 
-- `make signoff` from a clean checkout does not yet finish. In runs/014 a fresh clone
-  rebuilt the design to detailed routing in 2.3 hours of wall time (placement bit for bit equal to
-  run 010's, the stitching equal in two runs), but the first repair round's router
-  stopped with DRT-1231 (a pin without an access point, on a net that the round had
-  not touched), three times on two pins. The round now removes the wires of the named
-  nets and routes again, and also those of the new cells' row neighbours, which did not
-  prevent the error. A layout from the repeating stitch has not been through sign-off.
-- The committed hand-off views are run 012's, so a clean rebuild fails sign-off's
-  `rebuilt` check until its own views are committed; `SIGNOFF PASS` from a clean
-  checkout then needs a second rebuild at that commit.
+- One `make signoff` from a clean checkout at one commit. Run 015 rebuilt the layout
+  with `make signoff` in a clone first made clean at dd772d8 and brought forward by
+  `git pull`, so its stages ran at three commits; its views were committed only after it
+  (3069c81). A clean rebuild at 3069c81 or later should give the same views, since the
+  stages' inputs are the same, and `rebuilt` would then pass; that rests on the flow
+  repeating from the clock trees on at 14 threads, which was shown bit for bit only up
+  to the scan stitching. It takes about 5.8 hours at 14 threads and did not fit in this
+  session beside run 015.
+- Each repair round removes every wire and routes the whole die again (about 75 minutes
+  of router time a round), because the router met DRT-1231 on untouched nets when it
+  routed only the changed ones (runs/014). A round's slack after routing can therefore
+  differ from its repair's aim by 15 ps or more (hold +8.0 ps repaired, -8.6 ps after
+  the first round's routing in run 015); the second round and the faster-flavour step
+  mend what is left, and the latter fails the build if anything stays.
+- The faster-flavour step aims at 97% of the slew limit; that margin is chosen, not
+  measured (sign-off read the same slews as the step at the two pins of run 015).
 - The tree stage still buffers slow leaves without regard to port registers and leaves
   the scan chains' ends out of its early-leaf step; the routed repair mends both (one
-  chain head, runs/012). A new pass from the tree should move that into the tree stage.
-- Each round of the routed repair times the nets that it changed with their old
-  parasitics, so a round can leave a small miss behind a clock buffer of its own; the
-  second round exists for that. Its router goes over the whole die each round (about
-  an hour for 45 to 270 nets) and moves wires it did not need to touch.
-- The hold margin at FF is +5.3 ps, inside the repair's 8 ps aim.
-- Detailed routing peaks at 45.6 GB at 14 threads on a 47 GB machine, and the repair's
-  router at 47.8 GB, which needed a swap file as a guard.
+  chain head, runs/012 and runs/015). A new pass from the tree should move that into the
+  tree stage.
+- The hold margin at FF is +6.5 ps, inside the repair's 8 ps aim.
+- Detailed routing peaks at 44.7 GB at 14 threads on a 47 GB machine, and the repair's
+  router at 47.3 GB, which needed a 16 GB swap file as a guard.
 - One mutant survives `signoff`'s draw, within its bars (29 of 30 and 20 of 20
   caught by `signoff run --only lock,design,bench,coverage,mutants` at commit f04c2b2): an inverted clock on the clock gate of texture tag entry 9, which writes
   the entry half a cycle early. No input reaches a difference. A tag is written in the
@@ -129,8 +133,8 @@ No sign-off check and no own script fails. Open are:
   write-back window under traffic never saw a color fill of an early-removed half-quad
   after write-backs had started.
 - The hand-off Liberty models give each output only its longest clock-to-output and no
-  derate, so hold at five outputs reads 31 to 204 ps better through them than flat
-  (integration notes, Hand-off views).
+  derate, so hold at five outputs reads 32 to 286 ps better through them than flat
+  (run 015's view check; integration notes, Hand-off views).
 - Slices cannot abut: the pass-through pins of the two side edges do not line up, so the
   top needs a routing channel between slices (integration notes).
 
@@ -142,9 +146,19 @@ off. Run 012 closed those three misses (runs/012 gives each cause and fix).
 
 ## Release 1.1
 
-Release 1.1 is commit 23a842a, tagged `v1.1`, with run 012's routed database and the
-hand-off views above. Its release run (runs/013, `signoff run --release`) gives
-`SIGNOFF PASS` with 30 checks passed and none open, and agrees with run 012's
-`make signoff` and with the table above. `make signoff` before it ran on run 012's build,
+Release 1.1 is commit 23a842a, tagged `v1.1`, with run 012's routed database and its
+hand-off views. Its release run (runs/013, `signoff run --release`) gave
+`SIGNOFF PASS` with 30 checks passed and none open, and agreed with run 012's
+`make signoff` and with the README of that commit. `make signoff` before it ran on run 012's build,
 not from a clean checkout; a clean clone rebuilt synthesis and placement bit for bit
 equal to that build, but not the scan stitching (runs/013).
+
+## Release 1.2
+
+Release 1.2 is commit 3069c81, tagged `v1.2`, with run 015's routed database and the
+hand-off views of that build, which are committed in `handoff/`. Its release run
+(runs/016, `signoff run --release`) gives `SIGNOFF PASS` with 30 checks passed and none
+open, and agrees with run 015's `make signoff` and with the table above. Release 1.1
+(run 012's layout) is replaced: the flow no longer rebuilds that layout, while run 015's
+comes from the flow as committed.
+
