@@ -184,3 +184,14 @@ and every figure that involves the register files rests on their typical-only vi
      - 0 router violations; no deck rule beyond the stock blocks'
      - 105,853 routed
      - core 226.8 x 151.2
+   * - `016-release <016-release.rst>`_
+     - 3069c81, f475a5f (v1.2)
+     - release runs on run 015's layout (SIGNOFF PASS)
+     - +19.3
+     - 0
+     - +87.8
+     - +6.5 (FF, both modes)
+     - none
+     - 0 router violations; no deck rule beyond the stock blocks'
+     - 105,853 routed
+     - core 226.8 x 151.2

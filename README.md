@@ -70,8 +70,10 @@ Debian's `rumur`.
 `build/` is best a link to a folder under `/var/cache`. Give `THREADS=14`, as CI does:
 placement repeats exactly only at a fixed thread count, and detailed routing peaks at
 about 46 GB at 14 threads. CI (`.ci/run`) runs `make test`, the flow through placement,
-the early sign-off and the floorplan and withdrawn-shape checks. Its last run took
-1,123 s, inside the 20-minute aim, so nothing was cut from it.
+the early sign-off and the floorplan and withdrawn-shape checks. Its last run on record
+took 1,115 s, inside the 20-minute aim, so nothing was cut from it; a dry run of commit
+f475a5f in a fresh clone with an empty HOME took 1,373 s while a sign-off run shared the
+machine.
 
 The slice is one flat level, so the flat timing script that a hierarchy needs does not
 apply, and sign-off's own timing of the flat layout stands for it.
@@ -128,6 +130,10 @@ No sign-off check and no own script fails on run 015's layout. Open are:
   the requesting step, which with one lane never share its entry. The stale-history
   check in blend, which also survived before, is now caught by `test=hazards`.
 - The depth and color caches repeat their line-state and pin logic.
+- The faster-flavour stage (`flow/vt_repair.tcl`) repeats the preamble of the repair
+  rounds and of the common stage set-up (reading the views, the database and the timing
+  set-up; 11 and 7 lines). Sharing it would change the repair rounds' inputs and so
+  rebuild three hours of signed stages, so it was left.
 - Testbench limits: RTL simulation cannot make a synchronizer go metastable, so the
   third read after a core reset is driven by the inputs a late resolution gives; the
   write-back window under traffic never saw a color fill of an early-removed half-quad
