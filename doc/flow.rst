@@ -217,8 +217,10 @@ wire that now runs to it, and its flops are clocked later once that wire is rout
 round on run 010's layout one such buffer made a hold miss of -6.1 ps at FF, which the second
 round, reading the routed buffer, repaired.
 
-The rounds' own slew repair can be undone by their new wires, and a third round would route the
-die again. So ``vt_repair.tcl`` reads the second round's database and parasitics, lists the pins
+In run 015 both rounds left the same two data pins over their slew limit: the second round's
+electrical repair mended 14 other nets and left these, for a reason not found (its log warns
+EST-0027, that it has no estimated parasitics and uses wire-load models), and a third round would
+route the die again. So ``vt_repair.tcl`` reads the second round's database and parasitics, lists the pins
 over 97% of their slew limit at SS or FF from OpenSTA's own slew report, and gives each such pin's
 driver the next faster threshold voltage (RVT to LVT to SLVT). The kit's three flavours of a cell
 differ only in their implant shapes, so no wire moves and the parasitics stay valid. The stage fails

@@ -1,9 +1,10 @@
 # Mend the routed layout's last slew misses with faster drivers of the same footprint
 #
-# Each repair round routes the whole die again (flow/eco.tcl), so a round's own repair of slew
-# can be undone by its new wires: in run 015 the second round left two data pins at 323.0 and
-# 326.6 ps against the SS Liberty limit of 320 ps, each behind a 50 um or 38 um wire. A third
-# round would route the die again and move hold by as much as it mends. This stage gives each
+# In run 015 both repair rounds (flow/eco.tcl) left the same two data pins over the SS Liberty
+# limit of 320 ps (323.0 and 326.6 ps after the second), each behind a 50 um or 38 um wire from a
+# weak LVT driver. The second round's electrical repair mended 14 other nets and left these two;
+# why was not found (its log warns EST-0027: no estimated parasitics, wire-load models used). A
+# third round would route the die again and move hold by as much as it mends. This stage gives each
 # such pin's driver the next faster threshold voltage (RVT to LVT to SLVT). The kit's three
 # flavours of a cell differ only in their implant shapes (the LEF obstructions on LVTN, SLVTN
 # and their P twins), so the routed wires stay as they are and the extracted parasitics stay

@@ -60,7 +60,11 @@ scripts::
 The two slews are the ones that the second round's own report counted (OpenSTA on the flow's
 extraction read 326.6 and 323.0 ps, the same as sign-off). Each pin sits at the end of a long
 wire from a weak LVT driver: an OAI21x1 with 50 um and 24.4 fF, and a scan flop's QN with
-38 um and 24.0 fF to three loads. ``rebuilt`` failed as expected, since the committed
+38 um and 24.0 fF to three loads. The same two pins were over after the first round too
+(``vt_repair`` run on ``eco_1.odb`` lists them), so the second round's electrical repair, which
+mended 14 other nets, left them; why was not found. Its log warns EST-0027 (no estimated
+parasitics, wire-load models used), which may mean that it judged these nets without their
+routed wires; that was not tested. ``rebuilt`` failed as expected, since the committed
 hand-off views were run 012's. Every other check and every own script passed.
 
 Last slews by a faster flavour (commit a339262)
@@ -77,6 +81,9 @@ shapes (the LEF obstructions on LVTN and SLVTN and their P twins), so no wire mo
     vt_repair: setup 19.3 ps, hold 6.5 ps, shift hold 6.5 ps, 0 slew and 0 capacitance misses
 
 The stage was tried on the same ``eco.odb`` before it was committed, with the same result.
+Run on the first round's ``eco_1.odb`` (hold -8.6 ps), it swapped the same two drivers,
+reported the hold miss and stopped with ``vt_repair: misses are left``, writing no database,
+as it should on a bad input.
 ``make signoff`` at a339262 rebuilt only ``vt_repair`` and what follows it, and gave::
 
     SIGNOFF FAIL rop_slice (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record

@@ -116,6 +116,11 @@ No sign-off check and no own script fails on run 015's layout. Open are:
   mend what is left, and the latter fails the build if anything stays.
 - The faster-flavour step aims at 97% of the slew limit; that margin is chosen, not
   measured (sign-off read the same slews as the step at the two pins of run 015).
+- Both repair rounds of run 015 left the same two long-wire slews, which the second
+  round's electrical repair did not mend while it mended 14 other nets; the cause was not
+  found (its log warns that it uses wire-load models, EST-0027). The faster-flavour step
+  mended them. The comment of `flow/vt_repair.tcl` was corrected after release 1.2, so
+  `make` at a later commit rebuilds that stage and those after it.
 - The tree stage still buffers slow leaves without regard to port registers and leaves
   the scan chains' ends out of its early-leaf step; the routed repair mends both (one
   chain head, runs/012 and runs/015). A new pass from the tree should move that into the
