@@ -132,13 +132,19 @@ early: $(BUILD)/detail_place.odb
 # Verification
 # ---------------------------------------------------------------------------
 
-.PHONY: test model
+.PHONY: test test-lanes model
 
-# Check the lock, the design description, every testbench run, coverage and mutants
+# Check the lock, the design description, every testbench run, coverage and mutants, then
+# every testbench run again on the slice built with two lanes
 # The goals are judged in the full run, because the outline goal (die_area_um2) is measured
 # only on the layout.
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	scripts/bench_lanes.sh build/bench_lanes 2
+
+# Every testbench run on the slice built with two lanes, which sign-off's runs do not build
+test-lanes:
+	scripts/bench_lanes.sh build/bench_lanes 2
 
 # Check the Murphi models of the L2 protocol and the depth pipeline
 model:

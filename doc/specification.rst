@@ -812,6 +812,10 @@ then one fragment a cycle, and a half-quad takes two cycles in the texture path 
 blend. Every other unit is the same at either value. A two-lane slice would reach only
 half its peak, because the lookahead check takes one half-quad every two cycles.
 
+The testbench runs at both values: sign-off's bench check builds the slice at one
+lane, and the test command runs all twelve runs again on a slice built with two lanes,
+where the texture banks read for the second lane and a step with a bank clash splits.
+
 Change against the first architecture
 -------------------------------------
 

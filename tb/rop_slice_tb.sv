@@ -55,7 +55,15 @@ module rop_slice_tb;
   logic [255:0] xbus_out;
   logic [19:0]  scan_out;
 
+  // The slice at its built LANES. The project's two-lane bench run
+  // (scripts/bench_lanes.sh) defines ROP_TB_LANES to build the same bench at two lanes;
+  // sign-off's runs leave it undefined, so their dut overrides no parameter.
+`ifdef ROP_TB_LANES
+  initial $display("bench: the slice is built with LANES=%0d", `ROP_TB_LANES);
+  rop_slice #(.LANES(`ROP_TB_LANES)) dut (
+`else
   rop_slice dut (
+`endif
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .fabric_clk             (fabric_clk),

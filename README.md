@@ -53,7 +53,8 @@ Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design description, all twelve testbench runs, coverage and mutants through `signoff` (about 5 minutes) |
+| `make test` | the test command: lock, design description, all twelve testbench runs, coverage and mutants through `signoff`, then `make test-lanes` (a few minutes) |
+| `make test-lanes` | all twelve testbench runs again on the slice built with two lanes (`scripts/bench_lanes.sh`), which sign-off's runs do not build |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement into `build/rop_slice/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-withdrawn check-floorplan` | the project's own checks on the netlist and the placed database |
@@ -141,6 +142,13 @@ No sign-off check and no own script fails on run 017's layout. Open are:
   `fab_rsp_ready` can rise one edge early, because its FIFO count is not gated by the
   FIFO end's reset; a beat taken then is an old response, which is dropped, so it causes
   no fault. Found by reading the RTL, not by a test.
+- Sign-off's bench, coverage and mutant draw build the slice at its built `LANES` (1), so
+  the logic that only two lanes elaborate (the texture banks' second-lane reads and
+  split steps, the second filter and blend lanes) is checked only by `make test-lanes`,
+  which runs the twelve testbench runs at two lanes and judges their pass or fail, with
+  no coverage figure and no mutant draw of its own. It judges no figure either: at two
+  lanes the workload run prints 88 fragments in 100 cycles, 44% of two-lane peak, as the
+  specification (Sizing parameter) expects of a two-lane slice.
 - The depth and color caches repeat their line-state and pin logic.
 - `flow/vt_repair.tcl` repeats the preamble of the repair rounds and of the common stage
   set-up (reading the views, the database and the timing set-up; 11 and 7 lines).
