@@ -68,9 +68,9 @@ Debian's `rumur`.
 placement repeats exactly only at a fixed thread count, and detailed routing peaks at
 about 46 GB at 14 threads. CI (`.ci/run`) runs `make test`, the flow through placement,
 the early sign-off and the floorplan and withdrawn-shape checks. Its last run on record
-took 1,115 s, inside the 20-minute aim, so nothing was cut from it; a dry run of commit
-f475a5f in a fresh clone with an empty HOME took 1,373 s while a sign-off run shared the
-machine.
+(commit eb79c6d) took 1,145 s, inside the 20-minute aim, so nothing was cut from it; a
+dry run of commit 62fb036, which added the two-lane runs to `make test`, passed in a
+fresh clone with an empty HOME in 1,044 s.
 
 The slice is one flat level, so the flat timing script that a hierarchy needs does not
 apply, and sign-off's own timing of the flat layout stands for it.
